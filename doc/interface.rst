@@ -66,8 +66,9 @@ Port                 Dir  Width  Function
 ``scan_out``         out  9      scan chain outputs
 ===================  ===  =====  ======================================================
 
-A word is transferred on ``fhi`` or ``fho`` at a rising edge of ``fh_clk`` where
-valid and ready are both high. The sender may raise valid at any time and must
+A word is transferred on ``fhi`` or ``fho`` at every rising edge of ``fh_clk``
+where valid and ready are both high, including the edge at which a reset takes
+effect. The sender may raise valid at any time and must
 hold the word until it is taken. Samples have no back-pressure.
 
 Sample stream
@@ -289,8 +290,9 @@ adds the eight partial sums exactly and rounds each component to 16 bits::
 
     y = sat_16((P_0 + ... + P_7 + 1024) >>> 11)
 
-Each saturated component adds one to ``CNT_SAT_TOP``. Weights therefore carry
-11 fractional bits (2,048 stands for 1.0).
+Each saturated component adds one to ``CNT_SAT_TOP``. An anchor value of
+32,768 (1.0) becomes a weight of 1,024 after the anchor rotator's halving, so
+a layer value is half the weighted sum of the samples.
 
 Partition ports
 ---------------
@@ -372,7 +374,16 @@ slope 0.
 At the top, a weight packet whose ``fhi_last`` is transferred at least 400
 core cycles before the ``smp_valid`` of the deciding RE is swapped in at that
 decision. One whose header is transferred after that RE waits for the next
-slot. For a packet in between, either outcome can occur.
+slot. For a packet in between, either outcome can occur. The same window
+applies to the first packet of a port after a core reset, counted to the
+``smp_valid`` of the RE with *k* = 0 that first uses it. Both windows assume
+that no read response is waiting for room in the output FIFO, since a waiting
+response holds up every later packet.
+
+Every RE with *k* = 0 and 1 uses anchors 0 and 1 of the active buffer, also
+after a short symbol. The weights, anchors and ramp in use stay in the
+partition's own registers from the swap decision to the next RE with *k* = 0,
+so a packet written to the old buffer in that time does not change them.
 
 Inside a partition, reads for the interpolator win over anchor writes. Each
 SRAM has a four-entry write queue, and the complete flag is set when the last
@@ -441,7 +452,8 @@ Each clock domain synchronizes its own reset through two flip-flops, in
 assertion and in release, and learns of the other domain's reset through a
 two-flop synchronizer of that domain's synchronized reset. Every register is
 reset synchronously. A reset must be held for at least 16 cycles of
-``fh_clk`` with both clocks running.
+``fh_clk`` with both clocks running. The two resets either overlap by at least
+16 cycles of ``fh_clk``, which makes a joint reset, or do not overlap at all.
 
 ==================  ===========================================================
 Reset               Effect
@@ -462,14 +474,20 @@ alone               are low. The core side drops the packet being received,
 Packet framing on ``fhi`` survives a reset of either domain alone: after a
 reset that cut an input packet, the words that follow are dropped up to and
 including the next ``fhi_last``, and the next packet is read from its header.
-A packet that was cut is dropped whole. Framing is cleared only by a joint
-reset, after which the sender must start a new packet.
+A packet that was cut is dropped whole. Framing follows every transferred
+word. It is cleared only by a joint reset, after which the sender must start a
+new packet.
+
+Packets that have not taken effect when a reset of either domain alone
+begins are dropped. A packet whose ``fhi_last`` was transferred at least 400
+core cycles before the reset begins has taken effect, provided no read
+response was waiting for room in the output FIFO.
 
 Record framing on ``fho`` also survives a reset of either domain alone. A
 record already started on ``fho`` is finished after a fronthaul reset alone
 ends, with its remaining words, before any other record. A core reset alone
-does not interrupt the output side. The word on ``fho_data`` when a fronthaul
-reset begins is sent again after it.
+does not interrupt the output side. The first word that was not transferred
+when ``fho_valid`` fell is the first word sent after the reset.
 
 ``fhi_ready`` and ``fho_valid`` change only at rising edges of ``fh_clk``. Both
 sides therefore agree on every transfer, including the last transfers before a

@@ -1,0 +1,468 @@
+Utila-ULC design review
+=======================
+
+Before design work, the Utila-ULC design plan was checked against the
+requirements by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across the hierarchy and the corners, the clock
+and power plans, and the design's own hazards. A fault is listed only with a
+case that shows it. Rows R1 to R7 come from that check, and the plan was fixed
+as the table says. Rows C1 to C16 were found later by reading the plan, the
+requirements and the Utila-ULC interface specification, and nothing was run for
+them. The steps of C7 to C16 are worked out below the table.
+
+None of the covering runs has been run yet, so every status is planned. Where
+the fix is a change to the interface specification that has not been made, the
+status also says that the fix is open.
+
+Faults
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 29 13 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At two lanes a port's read of its next anchor falls due 16 cycles before
+       use just as a 69-anchor burst to the same SRAM starts. With writes first
+       the read waits about 68 cycles, and REs 48\ *n* + 48 to about
+       48\ *n* + 54 use a stale anchor (about 15 REs at four lanes). About one
+       packet in seven meets this at two lanes.
+     - high
+     - Reads win over writes. Each SRAM has a four-entry write queue, since at
+       most three reads meet one burst, and a packet is complete only when its
+       last write has left the queue.
+     - ``anchor_bursts``
+     - planned
+   * - R2
+     - The swap was decided at the RE with ``smp_first`` and symbol 0, but
+       anchors 0 and 1 for subcarrier 0 are needed at least two REs earlier.
+       Every port that received a packet in the slot weighted the first four
+       PRBs of symbol 0 from the old anchors under the new slope.
+     - high
+     - Decide the swap at *k* = 3,264 of symbol 13, read anchors 0 and 1 of the
+       new buffer in the last 12 REs, switch the slope at the next RE with
+       *k* = 0, and count a slot error if that RE is not symbol 0.
+     - ``slot_swap``
+     - planned
+   * - R3
+     - The top's registers were balanced to the partition clock pins at 320 ps,
+       while the partition flip-flops are 170 to 220 ps further in. Skew across
+       the hierarchy reaches about 250 ps against 100, each of about 2,600
+       top-to-partition inputs needs about 200 ps of hold repair, and the
+       partial-sum paths lose about 200 ps of setup. Sign-off of one level does
+       not see it.
+     - high
+     - Balance the top's registers to the partitions' leaves, at the pin
+       arrival plus the partition's insertion delay from its Liberty view
+       (about 540 ps), and state the skew budget at the leaves.
+     - flat timing script
+     - planned
+   * - R4
+     - An anchor layer value of (30,000, 30,000) turned by 45 degrees gives
+       I = 42,426, which wraps in 16 bits. A sample of (−32,768, −32,768)
+       turned by 45 degrees gives 46,341 at the lane input, and the largest sum
+       rounded to 16 bits wraps to −32,768.
+     - high
+     - The anchor rotator halves with rounding. The sample rotator and every
+       other narrowing step saturate and count.
+     - ``fullscale``
+     - planned
+   * - R5
+     - A core reset alone at word 40 of a weight packet, after which word 41
+       (anchor data) is parsed as a header and can write a register or another
+       port's buffer. A reset at word 2 of a four-word record drops
+       ``fho_valid`` without a handshake, and the receiver assembles a six-word
+       record.
+     - high
+     - Framing survives a reset of either domain alone. After a reset that cut
+       an input packet, words are dropped up to and including the next
+       ``fhi_last``. Records enter the output side whole and a started record
+       is finished. C1 to C5 refine this fix.
+     - ``reset_core``, ``reset_fh``
+     - planned
+   * - R6
+     - To burst 69 anchors one a cycle from a link that brings one anchor every
+       5.12 ns, about 55 anchors (7,040 bits) must be held when the burst
+       starts. The top had only a FIFO and a two-word assembler.
+     - high
+     - ``ulc_anchor_dist`` stores a whole packet (8,832 flip-flops) and checks
+       it before the burst. The top estimate rises to about 24,900 cells, the
+       east strip widens to 40 µm and the north and south margins to 16 µm,
+       and the die becomes about 316 × 632 µm.
+     - ``packets``, top cell count, east strip utilization after placement
+     - planned
+   * - R7
+     - ``core_rst_n`` falls alone, and the fronthaul side learns of it through
+       a two-flop synchronizer. ``fhi_ready`` stays high for up to three
+       ``fh_clk`` edges, and up to three words enter a FIFO whose core side is
+       in reset.
+     - medium
+     - First fixed by forcing ``fhi_ready`` low asynchronously. That fix is
+       replaced by C2, and the case is answered by dropping the cut packet
+       whole.
+     - ``reset_core``
+     - planned
+   * - C1
+     - Packet framing survives every reset, so nothing sets it at power-up. A
+       framing flip-flop that comes up inside a packet drops the first
+       configuration packet up to its ``fhi_last``.
+     - high
+     - Clear the framing only when both resets are asserted together, and keep
+       it through either alone. After a joint reset the sender starts a new
+       packet.
+     - ``powerup``
+     - planned
+   * - C2
+     - ``fhi_ready`` falling asynchronously to ``fh_clk`` lets the sender and
+       the block disagree on a transfer. With the core reset asserted 0.5 ns
+       before an ``fh_clk`` edge, the falling ready reaches a sender whose path
+       takes 1.28 ns too late, so one side counts a transfer that the other
+       does not.
+     - high
+     - Synchronize assertion as well as release, and drive ``fhi_ready`` and
+       ``fho_valid`` from ``fh_clk`` registers. This replaces the asynchronous
+       forcing of R7. Its case, up to three words accepted after the core reset
+       is asserted, is answered by dropping the cut packet whole.
+     - ``reset_core``, ``reset_fh``
+     - planned
+   * - C3
+     - A fronthaul reset that reaches synchronous-reset flip-flops of the
+       running core domain asynchronously can clear only some bits of a Gray
+       pointer. Pointer 5 (0111) becomes 0100, which reads as 7, and a stale
+       word is read as a header.
+     - high
+     - Never reset a FIFO pointer by a reset of one domain. The core side
+       drains the FIFO instead, and every reset crosses into the other domain
+       through a two-flop synchronizer.
+     - ``reset_fh``
+     - planned
+   * - C4
+     - A packet that starts just before the swap decision replaces the slope of
+       a buffer whose complete flag is still set by the previous packet. The
+       swap then pairs the old anchors with the new slope. For slopes 100 and
+       140, anchor 68 is off by 68 × 40 = 2,720 units, which is 239 degrees.
+     - high
+     - ``anc_first`` clears the complete flag of the port's inactive buffer and
+       fixes that buffer as the packet's target. A swap in the same cycle is
+       taken first.
+     - ``slot_swap``
+     - planned
+   * - C5
+     - A fronthaul reset in the middle of an output record. The receiver has
+       words 0 and 1 of one record, then gets the four words of the next
+       record after the reset and reads the six as one.
+     - high
+     - Keep the started record's remaining words and their count through a
+       fronthaul reset alone, and send them first after it.
+     - ``reset_fh``
+     - planned
+   * - C6
+     - Weights loaded after a core reset are not used until the next swap, so a
+       whole slot, 14 × 3,276 = 45,864 REs, is computed with zero weights.
+     - medium
+     - A port without an active packet activates its first complete packet at
+       once and uses it from the next RE with *k* = 0.
+     - ``reset_core``
+     - planned
+   * - C7
+     - At the ``fh_clk`` edge at which a domain enters reset, ``fhi_ready`` is
+       still high from the edge before, so a word can be transferred there. If
+       the reset also holds the write and the framing, a ``fhi_last`` taken at
+       that edge is lost and the whole next packet is dropped. On ``fho`` a word
+       taken at that edge is sent twice.
+     - medium
+     - Count a transfer by the registered valid and ready alone, and let the
+       pointers and the framing advance on it at every edge. The word sent
+       again after a fronthaul reset is the one not transferred when
+       ``fho_valid`` falls, which the interface specification should say in
+       those words.
+     - ``reset_fh``, ``reset_core``
+     - planned, wording open
+   * - C8
+     - A core reset alone while ``ulc_fh_tx`` writes a PRB record into the
+       output FIFO. Two words are written when the reset takes effect. If the
+       write pointer is passed to ``fh_clk`` word by word, the receiver gets
+       those two words and then a whole later record, six words in all.
+     - medium
+     - Pass the write pointer to ``fh_clk`` only at the last word of a record,
+       and take back the words not yet passed on when the core side is reset.
+     - ``reset_core``
+     - planned
+   * - C9
+     - After a short symbol, the RE with *k* = 0 arrives without notice and
+       needs anchors 0 and 1, which the rule of prefetching two REs ahead
+       cannot have read. The first REs of the new symbol are weighted from the
+       anchors of the cut symbol.
+     - medium
+     - On ``smp_first``, read anchors 0 and 1 at once unless they are held,
+       within the five cycles of the input register and the sample rotator.
+     - ``symbols``
+     - planned
+   * - C10
+     - At two lanes the 12 REs after the swap last 96 cycles. A packet for the
+       same port that starts one cycle after the decision replaces the old
+       buffer's slope at once and its anchor 68 about 70 cycles later, while
+       those REs still need both.
+     - medium
+     - Hold anchor 68 and the old slope in the interpolator's and the sample
+       rotator's own registers until the next RE with *k* = 0.
+     - ``slot_swap``
+     - planned
+   * - C11
+     - A packet store addressed as a register file needs a 69-way read
+       multiplexer on 128 bits, about 4,500 cells, which takes the top from
+       about 24,900 cells to about 29,400, over its ceiling of 28,000.
+     - medium
+     - Build the store as a shift register, with no read multiplexer and no
+       write decoder.
+     - top cell count after synthesis
+     - planned
+   * - C12
+     - Resets that overlap by a few nanoseconds are seen as joint by the core
+       domain and as two resets alone by the fronthaul domain. The core side
+       clears its FIFO pointer and the fronthaul side does not, and stale words
+       are read as packets.
+     - high
+     - Define a joint reset in the interface specification so that both
+       domains see the same, for example as an overlap of at least 16
+       ``fh_clk`` cycles, with shorter overlaps not allowed. Until then the
+       integration notes ask for that.
+     - ``reset_core``, ``reset_fh`` with overlapping resets
+     - planned, fix open
+   * - C13
+     - After a core reset the interface specification gives no window for the
+       first packet, as it does for the swap. A packet that completes near an
+       RE with *k* = 0 can first be used from either of two symbols, and the
+       model cannot tell which.
+     - medium
+     - Give the first packet after a core reset the swap's window of 400 core
+       cycles, counted to the ``smp_valid`` of an RE with *k* = 0.
+     - ``reset_core``
+     - planned, fix open
+   * - C14
+     - The interface specification does not say whether a packet that waits in
+       the input FIFO when a reset of one domain begins is applied or drained.
+       A read transferred just before a core reset may get no response.
+     - medium
+     - State that every packet the decoder has not taken when the core side
+       sees either reset is drained, that a drained read gets no response, and
+       which packets near the reset may go either way.
+     - ``reset_core``, ``reset_fh``
+     - planned, fix open
+   * - C15
+     - While ``fho_ready`` is held low, a register read waits for output space
+       and holds up every later packet. A weight packet behind it misses the
+       swap although its ``fhi_last`` came well over 400 cycles before the
+       deciding RE.
+     - medium
+     - Qualify the 400-cycle rule in the interface specification. The
+       integration notes tell the sender not to send reads while it holds
+       ``fho_ready`` low.
+     - ``backpressure``
+     - planned, fix open
+   * - C16
+     - The interface specification says that weights carry 11 fractional bits
+       (2,048 stands for 1.0), but its own formulas give 1,024 for 1.0, so the
+       layer output is half of what the sentence implies.
+     - low
+     - Correct the sentence. The formulas, which the model follows, stay.
+     - none, text only
+     - fix open
+
+Worked cases
+------------
+
+C7: transfer at the reset edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. ``fh_rst_n`` falls between ``fh_clk`` edges E0 and E1. The first
+   synchronizer stage takes it at E1 and the second at E2, so the synchronized
+   reset is low from just after E2.
+2. At E2 the ``fhi_ready`` register still sees the domain out of reset and
+   stays high. At E3 every register of the domain, ``fhi_ready`` included, is
+   cleared.
+3. ``fhi_valid`` and ``fhi_ready`` are both high at E3, so the sender counts a
+   transfer there. Let that word carry ``fhi_last``.
+4. If the FIFO write and the framing are held by the reset at E3, the block
+   misses the word. Its framing stays inside the packet, and after the reset it
+   drops the next packet whole, up to its ``fhi_last``.
+5. On ``fho`` the same edge takes a word from a receiver whose ``fho_ready`` is
+   high. If the read side does not count it, the word is sent again after the
+   reset and the record gains a word.
+
+C8: core reset during a record write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. ``ulc_fh_tx`` writes words 0 and 1 of a PRB record into the output FIFO.
+2. ``core_rst_n`` takes effect. A reset of one domain does not clear the FIFO
+   pointers, so the write pointer stays two words on.
+3. If that pointer is passed to ``fh_clk`` word by word, the fronthaul side
+   sends words 0 and 1 without ``fho_last``.
+4. After the reset the next record follows, and the receiver reads six words as
+   one record.
+
+C9: short symbol
+~~~~~~~~~~~~~~~~
+
+1. At two lanes a symbol is cut at *k* = 1,000, so *n* = 20 and the
+   interpolator holds anchors 20 and 21.
+2. ``smp_first`` arrives with the next RE, which has *k* = 0 and needs anchors 0
+   and 1.
+3. The prefetch reads anchors two REs ahead of the RE that needs them, but this
+   RE could not be foreseen, so no read of anchors 0 and 1 was made.
+4. Unless the scheduler reads them on ``smp_first``, the first REs of the new
+   symbol are weighted from anchors 20 and 21. The same holds for the first RE
+   after a core reset.
+
+C10: old buffer reused during the last REs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. At two lanes port 1 of a partition swaps at the RE with *k* = 3,264 of
+   symbol 13. Its old buffer becomes inactive, and REs 3,264 to 3,275 still use
+   its anchor 68 and its slope for the next 96 cycles.
+2. The top bursts a new packet for port 1 starting one cycle later. Its
+   ``anc_first`` targets the old buffer and stores the new packet's slope there
+   at once.
+3. If the sample rotator took the slope from the buffer, REs 3,265 to 3,275
+   would be turned by the new slope.
+4. The new anchor 68 reaches the SRAM about 70 cycles after the decision, a
+   few cycles more with the anchor rotator's pipeline and the write queue. If
+   anchor 68 were read from the SRAM for REs 3,273 to 3,275 (cycles 72 to 96),
+   they would use the new packet's anchor.
+
+C11: top cell ceiling
+~~~~~~~~~~~~~~~~~~~~~
+
+1. The top is estimated at 14,000 + 8,832 + 2,078 = about 24,900 cells, against
+   a ceiling of 28,000.
+2. A store addressed by anchor index needs, for each of its 128 output bits, a
+   69-way multiplexer. With three-input AND-OR cells that is 23 cells and an OR
+   tree of 12, about 35 cells a bit, or 4,480 cells, plus the buffers of the 69
+   select lines.
+3. The top then reaches about 29,400 cells, over the ceiling.
+
+C12: resets that overlap briefly
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. ``fh_rst_n`` is held from 0 to 41.0 ns (16 ``fh_clk`` cycles), and
+   ``core_rst_n`` falls at 39.0 ns. Rising ``fh_clk`` edges come at 40.96,
+   43.52, 46.08 and 48.64 ns, and rising ``core_clk`` edges on every whole
+   nanosecond.
+2. The core domain's reset takes effect after its edges at 40 and 41 ns. Its
+   view of the fronthaul reset ends only after the fronthaul reset has ended
+   (46.08 ns) and crossed two ``core_clk`` flip-flops, at about 48 ns. From 42
+   to 48 ns the core domain sees both resets, takes a joint reset and clears
+   its read pointer and framing.
+3. The fronthaul domain leaves reset after its edges at 43.52 and 46.08 ns. It
+   sees the core reset only after 46.08 ns, once it has crossed two ``fh_clk``
+   flip-flops. No edge sees both, so it takes two resets alone and keeps its
+   write pointer.
+4. With both pointers at 5 before, the read pointer is now 0 and the write
+   pointer 5. The core side reads five stale words, and the first is parsed as
+   a header.
+
+C13: first packet after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. After a core reset a weight packet for port 9 ends with ``fhi_last`` about
+   100 core cycles before the ``smp_valid`` of an RE with *k* = 0.
+2. The packet completes in partition 2 after the FIFO crossing, the decoder,
+   the 69-cycle burst and the write queue, about 80 to 110 cycles later,
+   depending on the design.
+3. The interface specification says that the weights are used from the next RE
+   with *k* = 0 after the packet completes. It fixes neither the completion time
+   nor a window, unlike the 400-cycle rule for the swap.
+4. The model must choose this symbol or the next, and a correct design that
+   completes on the other side of that RE fails the bit-exact comparison.
+
+C14: packets waiting at a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. A register read of ``ID`` is transferred 2 ns before ``core_rst_n`` falls.
+2. Its write pointer reaches the core side through two ``core_clk``
+   flip-flops, 2 to 3 cycles later. The core reset takes effect after 2 cycles.
+3. The decoder may take the read first and answer it, since queued records are
+   still sent after a core reset, or the drain may remove it unanswered.
+4. The interface specification names neither outcome, nor what happens to
+   whole packets still in the input FIFO when either reset alone begins. The
+   testbench cannot count responses, and a sender that waits for one can hang.
+
+C15: read response holding up a weight packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. The receiver holds ``fho_ready`` low, and the 32-word output FIFO fills with
+   PRB records. Later records are dropped and counted.
+2. A register read arrives. Its response is never dropped, so the decoder waits
+   for space.
+3. A weight packet for port 5 follows, with ``fhi_last`` 2,000 core cycles
+   before the deciding RE. Packets take effect in order, so it waits behind the
+   read.
+4. If ``fho_ready`` stays low past the decision, the packet misses the swap,
+   although the interface specification promises the swap for any packet whose
+   ``fhi_last`` comes at least 400 core cycles before that RE.
+
+C16: weight scaling
+~~~~~~~~~~~~~~~~~~~
+
+1. An anchor layer value of (16,384, 0) stands for 0.5, since 32,768 stands for
+   1.0 in the packet. Take slope 0.
+2. The anchor rotator turns it by 0, giving *x* of about 4 × 16,384 × 1.64676 =
+   107,922, and (107,922 × 9,949 + 65,536) >>> 17 = 8,192.
+3. The interpolator gives (8,192 × 256 + 2,048) >>> 12 = 512. So 1,024 stands
+   for 1.0, not 2,048.
+4. A sample of (1,000, 0) with slope 0 and this weight on one port, zero on
+   the others, gives (512,000 + 1,024) >>> 11 = 250 at the output. The sentence
+   implies 500.
+5. Moving the interpolator's shift to 11 instead would saturate every rotated
+   anchor component above about 0.71, so the sentence is the part to correct.
+
+Figures found sound
+-------------------
+
+The same check recomputed these figures and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Against
+   * - partition utilization at 136 × 136 µm, macros, logic columns and hold
+       buffers included
+     - 53.6%
+     - 54%
+   * - signal pins on the partition's pin edge (394 with ``psum_first`` and
+       ``psum_symbol``)
+     - about 390
+     - 2,833 M5 tracks
+   * - wires at any cut of the center channel
+     - about 300
+     - 437 tracks on M4 and M6
+   * - sample wires over each south partition
+     - 262
+     - 2,125 M7 tracks
+   * - worst-case latency
+     - 24 cycles
+     - 30 cycles
+   * - SRAM read path
+     - about 0.35 ns
+     - 1.0 ns
+   * - IR drop split
+     - 1.0% and 2.0%
+     - 3%
+
+The slope loop was estimated at about 0.9 ns with ripple adders in LVT, so the
+plan asks for one carry-propagate adder in the loop. The first placement gives
+the real figure.
+
+The later cases also rechecked the throughput (125 M RE/s against 91.7 M RE/s
+at two lanes), the fronthaul load (0.57 Gb/s in and 7.8 Gb/s out against
+25 Gb/s each way) and the 400-cycle window of the swap, which covers the FIFO
+crossing, the decoder, the burst and the write queue, about 110 cycles in all.

@@ -1,0 +1,693 @@
+Utila-ULC design plan
+=====================
+
+Utila-ULC is the uplink beam combiner of a 32T32R massive-MIMO radio unit. It
+takes one 100 MHz carrier at 30 kHz subcarrier spacing (273 PRBs, 3,276
+subcarriers) from 32 antenna ports and combines it into four uplink layers.
+Each port's sample is turned by the port's phase ramp and multiplied by a
+weight for each layer, the products are summed over the ports, and every PRB of
+every layer leaves on the fronthaul as a 9-bit block floating point record. The
+weights arrive in-band on the fronthaul, one anchor for every four PRBs of
+every port, and the block interpolates them to every subcarrier. The block runs
+at 1.0 GHz on ASAP7.
+
+The ports, packet and record formats, registers and arithmetic are given in
+the Utila-ULC interface specification. This plan follows it wherever the two
+touch, and describes how the block is built, placed, clocked and powered.
+
+Levels
+------
+
+The block has two levels. The partition ``ulc_part`` is hardened once and
+placed eight times as ``u_part0`` to ``u_part7``. Partition *c* serves antenna
+ports 4\ *c* to 4\ *c* + 3. The top level ``utila_ulc`` holds the eight
+partitions and the logic they share. Every module name begins with ``ulc_``.
+
+The partition contains these units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Function
+   * - sample scheduler
+     - ``ulc_smp_sched``
+     - input register, subcarrier index *k*, symbol and slot tracking, lane
+       schedule, spacing check
+   * - slope tracker
+     - ``ulc_slope_track``
+     - vectoring CORDIC on each incoming anchor, phase step between
+       consecutive anchors of a packet, first-order slope loop for each port
+   * - rotator
+     - ``ulc_rotator``
+     - two instances. One turns samples by their port's ramp (one complex value
+       a cycle, four ports in four cycles). The other turns anchors as they are
+       written (four layers a cycle with one common angle)
+   * - anchor memory
+     - ``ulc_anchor_mem``
+     - four ``ulc_sram_256x128`` wrappers, writes from the anchor rotator,
+       prefetch reads, write queues, buffer swap, slope kept with each buffer
+   * - interpolator
+     - ``ulc_interp``
+     - one for each lane, weight between anchors *n* and *n* + 1 at fraction
+       *j*/48, rounded to 12 bits
+   * - MAC lane
+     - ``ulc_mac_lane``
+     - ``LANES`` instances, 16-bit complex sample times 12-bit complex weight,
+       summed over the four ports for each layer
+   * - partial-sum output
+     - ``ulc_psum_out``
+     - puts the lane results on ``psum_*`` one complex value a cycle, with
+       ``psum_first`` and ``psum_symbol``
+   * - registers
+     - ``ulc_part_cfg``
+     - loop gain, tracker layer, magnitude threshold, slopes, buffer state,
+       counters
+
+The top level contains these units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Module
+     - Place and function
+   * - sample input register
+     - ``ulc_smp_stage``
+     - south margin, under the columns it serves
+   * - sample channel register
+     - ``ulc_smp_stage``
+     - center channel, one for each column, feeding both partitions of the
+       column
+   * - fronthaul receive
+     - ``ulc_fh_rx``
+     - east strip, input register and asynchronous FIFO to ``core_clk``
+   * - packet decoder
+     - ``ulc_pkt_dec``
+     - east strip, headers, register writes and reads, weight packets
+   * - anchor distribution
+     - ``ulc_anchor_dist``
+     - east strip and center channel, stores one whole weight packet, checks
+       it, then bursts its anchors to one partition one a cycle
+   * - registers
+     - ``ulc_cfg``
+     - east strip, global settings, status, counters, partition register bus
+   * - partial-sum adders
+     - ``ulc_combine``
+     - center channel, north plus south partial of each column, then a
+       registered chain east
+   * - rounding and compressor
+     - ``ulc_bfp``
+     - east strip, rounding to 16 bits, then each PRB of each layer to 9-bit
+       block floating point
+   * - fronthaul transmit
+     - ``ulc_fh_tx``
+     - east strip, record packing, read responses, asynchronous FIFO to
+       ``fh_clk``
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``ulc_sram_256x128``, ``ulc_clock_gate`` (an ICG cell whose test enable is
+``scan_en``), ``ulc_sync`` (two flip-flops) and ``ulc_reset_sync``.
+
+Operation
+---------
+
+Sample path
+~~~~~~~~~~~
+
+Samples arrive on the south edge in subcarrier order, one resource element (RE)
+of all 32 ports for each ``smp_valid``, with no back-pressure. The top
+registers them in the south margin and again in the center channel, so every
+partition sees the stream two cycles after the top and all eight work in step.
+
+In the partition the sample rotator turns each port's sample by the port's
+ramp, and the lanes multiply it by the interpolated weight and sum over the
+four ports. With two lanes, lane 0 computes layers 0 and 1 and lane 1 layers 2
+and 3, each taking the four ports in turn, so an RE takes 8 cycles. With four
+lanes each lane takes one layer and an RE takes 4 cycles. The partition sends
+its four partial sums, layers 0 to 3, on ``psum_*``. It marks the RE with
+*k* = 0 with ``psum_first`` and the symbol number, so that the top can frame
+PRBs without tracking the sample stream a second time.
+
+The top adds the north and south partials of each column in the channel,
+carries the sum east along a registered chain, rounds it to 16 bits and packs
+each PRB of each layer into a four-word record.
+
+Weight path
+~~~~~~~~~~~
+
+Weight packets cross into ``core_clk`` through the input FIFO of
+``ulc_fh_rx``. The fronthaul brings one anchor every 5.12 ns, while a partition
+takes a packet's 69 anchors on 69 consecutive cycles. ``ulc_anchor_dist``
+therefore stores a whole packet (69 anchors, 8,832 flip-flops) before it starts
+the burst, which also lets a truncated or malformed packet be dropped before
+any anchor reaches a partition. The store is a shift register. Anchors shift in
+as they are assembled and shift out one a cycle during the burst, so the store
+needs neither a write decoder nor a 69-way read multiplexer.
+
+Bursts to one partition are at least 32 cycles apart. The slope tracker
+finishes a packet's last update some cycles after its last anchor, because of
+its CORDIC pipeline, and the next packet of the same port must start from the
+updated slope.
+
+In the partition the slope tracker measures each raw anchor on the layer set by
+``TRACK_LAYER``, takes the phase step to the previous anchor of the packet, and
+updates the port's slope in a first-order loop. A step is taken only when both
+anchors' magnitudes exceed ``MAG_THRESHOLD``. The anchor rotator removes the
+ramp *n* · *s* from anchor *n*, where *s* is the port's slope latched when the
+packet began, and halves the value with rounding so that a rotated full-scale
+anchor fits 16 bits. The result is written to the port's inactive buffer, and
+*s* is kept with that buffer.
+
+The slope loop, ``slope + ((step - slope) >>> G)`` on 12-bit angles, must
+close in one cycle because the anchors arrive one a cycle. It is the tightest
+one-cycle path of the block. Build it with one carry-propagate adder in the
+loop, not two ripple adders.
+
+Anchor memory and slot swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has one SRAM with two buffers of 69 anchors, selected by address
+bit 7. Anchor *n* belongs to subcarrier 48\ *n*. The samples use the active
+buffer, and packets are always written to the inactive one. Reads for the
+interpolators are prefetched at least two REs ahead and win over writes. Each
+SRAM has a four-entry write queue, because at most three reads can meet one
+69-cycle burst, and a packet is complete only when its last write has left the
+queue.
+
+The buffers swap when the RE with *k* = 3,264 of symbol 13 reaches the
+partition, since from there to the end of the symbol only anchor 68 is in use.
+Every port whose inactive buffer then holds a complete packet swaps. Anchors 0
+and 1 of the new buffer are read during the remaining 12 REs, and the sample
+rotator takes the new slope at the next RE with *k* = 0. A packet still being
+written waits for the next slot.
+
+At two lanes those 12 REs last 96 cycles. That is long enough for a packet
+that starts right after the swap to replace the slope and anchor 68 of the old
+buffer, which is now inactive. Anchor 68 and the old slope are therefore held
+in the interpolator's and the sample rotator's own registers until the next RE
+with *k* = 0, and are never read again from the old buffer.
+
+After a short symbol the next RE with *k* = 0 arrives without notice, so its
+anchors 0 and 1 cannot be prefetched. On ``smp_first`` the scheduler reads them
+at once unless they are already held. The reads must finish within the five
+cycles of the input register and the sample rotator, so that the RE keeps its
+place in the lane schedule. The same reads serve the first symbol after a core
+reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - Clock
+     - Period
+     - Source and pin
+     - Clocks
+   * - ``core_clk``
+     - 1.000 ns (1.0 GHz)
+     - clock generator beside the converter interface, south-west corner
+     - partitions, sample path, packet decoder, registers, core side of both
+       FIFOs
+   * - ``fh_clk``
+     - 2.560 ns (390.625 MHz)
+     - fronthaul interface, east edge, asynchronous to ``core_clk``
+     - fronthaul side of both FIFOs and the ``fhi`` and ``fho`` ports
+
+Setup uncertainty is 30 ps on ``core_clk`` and 80 ps on ``fh_clk``, and hold
+uncertainty is 8 ps on both. Setup and hold are timed at the SS corner
+(0.63 V, 100 C) with 5% OCV, and hold also at FF. Power and IR drop are taken
+at TT.
+
+The constraints have two modes. In ``func`` both clocks run at their rates. In
+``shift`` the tester drives both clock ports at 10 ns (100 MHz), ``scan_en``
+and ``test_mode`` are high, the reset synchronizers are bypassed, every clock
+gate is enabled through its test input, and the SRAM chip enables are held low.
+Full scan and clock gating are used throughout. The top has nine scan chains,
+0 to 7 on ``core_clk`` and 8 on ``fh_clk``, and each partition has two. No
+chain mixes clock domains.
+
+Floorplan
+---------
+
+Die
+~~~
+
+The die is a 2:1 rectangle of about 316 × 632 µm, long side east-west, with two
+rows of four partitions. ``u_part0`` to ``u_part3`` form the south row from
+west to east and ``u_part4`` to ``u_part7`` the north row, so partition
+*c* + 4 stands north of partition *c* and the two form column *c*. The north
+row is mirrored about the x axis, so that every partition's pin edge faces the
+center channel between the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Size
+     - Sum
+     - Result
+   * - height
+     - 16 (south margin) + 136 + 12 (center channel) + 136 + 16 (north
+       margin)
+     - 316 µm
+   * - width
+     - 12 (west margin) + 4 × 136 + 3 × 12 (channels) + 40 (east strip)
+     - 632 µm
+
+The channels between partitions are 12 µm, the limit. The south margin holds
+the sample input registers under the columns they serve. The east strip holds
+the fronthaul logic, the packet decoder and store, the registers and the
+compressor, about 5,400 µm² of cells (3,200 µm² of it the packet store) in
+40 × 316 = 12,640 µm², which is 43%. The first outline follows from the
+partition size derived under Budgets. The final outline is set at RTL freeze.
+
+Partition
+~~~~~~~~~
+
+The partition's first outline is 136 × 136 µm. Its four ``fakeram_256x128``
+macros (16.72 × 84.0 µm each) stand along the back edge, away from the pin
+edge, as two mirrored pairs. From west to east, macro 0 faces east across a
+logic column to macro 1, which faces west. Macro 2 stands back to back with
+macro 1 and faces east across a second logic column to macro 3. Each logic
+column is about (136 − 4 × 16.72) / 2 = 34 µm wide. It holds the read and write
+logic of the two macros that face it, the anchor registers, and the hold
+buffers that the macros' 50 ps hold time calls for.
+
+The band of about 52 µm between the macros and the pin edge holds the sample
+scheduler, both rotators, the interpolators, the lanes and the partial-sum
+output. All 394 signal pins, the clock pin included, are on the pin edge on M5,
+with the clock pin at its middle. The edge has 2,833 M5 tracks.
+
+Sample bus and center channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample bus of a column carries 262 wires (256 data bits, ``smp_valid``,
+``smp_first`` and four symbol bits). It leaves the south registers on M7,
+crosses the south partition and reaches the column's channel register, which
+feeds both partitions of the column. Above each south partition the top has
+136 µm / 64 nm = 2,125 M7 tracks, which it shares with its power straps.
+
+The center channel is the only east-west route of the top. Above a partition
+the top may use only M7, which runs north-south, and M8 and M9 carry power
+only. The channel's east-west wires therefore use M4 and M6, which give 250 and
+187 tracks across 12 µm, and M2 is left to the channel's own cells. The load at
+any cut of the channel is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Bus
+     - Wires
+     - Count
+   * - anchor bus
+     - 128 data, 7 index, 2 port, ``anc_first``, ``anc_last``, one
+       ``anc_valid`` for each partition
+     - 147
+   * - register bus
+     - one ``cfg_valid`` for each partition, ``cfg_write``, 6 address, 16 write
+       data, 16 read data, ``cfg_rvalid``
+     - 48
+   * - partial-sum chain
+     - two sums of up to 35 bits, valid, first, 4 symbol bits, 2 layer bits
+     - 78
+   * - reset and scan enable
+     -
+     - 2
+   * - total
+     - against 437 tracks on M4 and M6
+     - 275
+
+The read data of the eight partitions share one set of wires, combined with OR
+gates along the channel, because a partition drives ``cfg_rdata`` to 0 except
+in its ``cfg_rvalid`` cycle. Scan chains run east-west in the north and south
+margins and reach the partition pins across the partitions on M7, so they take
+no channel tracks.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south-west corner. A trunk runs north in the west
+margin to the center channel and east along it to the die center. From there
+an H-tree in the channel reaches four taps, one at the middle of each column,
+and each tap drives the clock pins of the column's two partitions, which face
+it across the channel.
+
+The top's own registers, in the south margin, the channel and the east strip,
+are balanced to the partitions' flip-flops and not to their clock pins. They
+are clocked at the arrival at the partition clock pins plus the partition's
+insertion delay from its Liberty view, about 540 ps. The far corner of the east
+strip is about 900 µm of wire from the clock pin, which costs 340 to 400 ps at
+SS with repeaters, so it reaches 540 ps with time to spare. The insertion delay
+and skew budgets are derived under Budgets.
+
+``fh_clk`` enters on the east edge and clocks only the fronthaul side of the
+east strip. Every register and SRAM is clock-gated through ``ulc_clock_gate``.
+
+Power grid
+----------
+
+Partitions use M1 to M6, with straps on M5 and M6 and their ``VDD`` and ``VSS``
+pins on M6. The top adds M7 straps that land on the partitions' M6 and over the
+channels, and a mesh on M8 and M9 fed from a bump array on M9. M8 and M9 carry
+no signal. The IR drop budget is split between the levels under Budgets.
+
+Resets
+------
+
+Each clock domain synchronizes its own reset in ``ulc_reset_sync``, through two
+flip-flops in assertion and in release, and learns of the other domain's reset
+through ``ulc_sync`` on that domain's synchronized reset. Every functional
+register has a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous one. A reset must be held for at least 16 ``fh_clk`` cycles with
+both clocks running. At power-up, assert both resets together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - both (joint)
+     - everything is cleared, the FIFO pointers and the packet and record
+       framing included. The sender starts with a new packet
+   * - ``core_rst_n`` alone
+     - the core domain is cleared, the FIFO pointers and the framing are kept,
+       and the core side drains the input FIFO. Queued output records are still
+       sent
+   * - ``fh_rst_n`` alone
+     - ``fhi_ready`` and ``fho_valid`` are low. The core side drops the packet
+       being received, a stored packet that has not started its burst, and the
+       records made until the reset ends. The sample path, weights and
+       registers keep running
+
+``fhi_ready`` and ``fho_valid`` are registers on ``fh_clk`` and change only at
+its rising edges, so the sender and the block agree on every transfer, the
+last ones before a reset included. A transfer is counted by the registered
+valid and ready alone. The FIFO pointers and the framing advance on it even at
+the edge at which the domain enters reset, since a reset of one domain does not
+clear them. A word on ``fho`` that has not been transferred when ``fho_valid``
+falls is sent again after the reset.
+
+Words accepted before the fronthaul side sees a reset belong to the cut packet,
+which is dropped whole. After a reset that cut an input packet, the words that
+follow are dropped up to and including the next ``fhi_last``. The output FIFO
+passes its write pointer to ``fh_clk`` only at the last word of a record, and a
+core reset takes back the words not yet passed on, so a record reaches the
+fronthaul side whole or not at all. A record already started on ``fho`` is
+finished after a fronthaul reset alone, with its remaining words, before any
+other record.
+
+Note that the two domains must agree on whether a reset was joint. When the
+resets overlap by a few nanoseconds, the core domain can see both while the
+fronthaul domain sees only one at a time, and the two sides of a FIFO then
+disagree on its pointers. Keep resets either overlapped for at least 16
+``fh_clk`` cycles or apart. The Utila-ULC design review lists this case as
+open.
+
+After a core reset no port holds an active packet. A port without one
+activates its first complete packet at once and uses it from the next RE with
+*k* = 0. REs before that use zero weights and slope 0.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+A sample must reach its layer value at the compressor input within 30 core
+cycles. The count runs from the edge at which ``smp_valid`` is high to the edge
+at which the last of the RE's four rounded values is registered.
+
+=============================================  ===========
+Stage                                          Core cycles
+=============================================  ===========
+south and channel registers                    2
+partition input register                       1
+sample rotator                                 4
+wait for the port's turn in the lane schedule  0 to 7
+MAC lane                                       3
+partial-sum serialization and register         2
+column adders and chain to the east strip      4
+rounding                                       1
+worst case at two lanes                        24
+=============================================  ===========
+
+At four lanes the wait is 0 to 3 cycles and the worst case is 20.
+
+Throughput
+~~~~~~~~~~
+
+A partition forms 16 complex products for each RE (four ports times four
+layers), and each lane forms one a cycle, so an RE takes 16/``LANES`` cycles.
+At two lanes that is 8 cycles, or 125 M RE/s at 1.0 GHz. The carrier needs
+3,276 subcarriers × 14 symbols in every 0.5 ms slot, which is 91.7 M RE/s, so
+two lanes leave 36% in hand. Consecutive ``smp_valid`` pulses must therefore be
+at least 16/``LANES`` cycles apart.
+
+Partition area
+~~~~~~~~~~~~~~
+
+The requirements estimate 26,000 cells for a partition. The outline follows
+from that figure and the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - scan flip-flops, a fifth of the cells (5,200 × 0.36 µm²)
+     - 1,870 µm²
+   * - other cells (20,800 × 0.08 µm²)
+     - 1,660 µm²
+   * - cells after scan
+     - about 3,600 µm²
+   * - clock tree, hold and repair buffers (a fifth more)
+     - about 4,300 µm²
+   * - macros (4 × 16.72 × 84.0 µm)
+     - 5,618 µm²
+   * - core area at 54% utilization ((4,300 + 5,618) / 0.54)
+     - about 18,400 µm²
+
+The first outline is therefore 136 × 136 = 18,496 µm², where the estimate
+gives 53.6% utilization. The first placed partition gives the real figure.
+
+Top area
+~~~~~~~~
+
+The requirements estimate 14,000 cells for the top's own logic. The packet
+store adds 8,832 flip-flops. The two sample register stages add 2,078 (1,030
+bits in the south margin and 4 × 262 in the channel). The top is therefore
+about 24,900 cells, and the block about 8 × 26,000 + 24,900 = 232,900. The
+top's cell ceiling is 28,000, which leaves about 3,100 cells. A random-access
+packet store would add a 69-way read multiplexer on 128 bits, about 4,500
+cells, and exceed the ceiling, which is why the store is a shift register.
+
+Fronthaul load
+~~~~~~~~~~~~~~
+
+Each direction of the fronthaul carries 64 bits at 390.625 MHz, which is
+25.0 Gb/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Traffic
+     - Sum
+     - Load
+   * - weight packets in
+     - 139 words × 64 bits × 32 ports × 2,000 slots/s
+     - 0.57 Gb/s
+   * - PRB records out
+     - 273 PRBs × 4 layers × 256 bits × 28,000 symbols/s
+     - 7.8 Gb/s
+
+At the shortest sample spacing of two lanes, a PRB's four records (16 words)
+are made every 96 ns, while ``fho`` can take 37.5 words in that time.
+
+IR drop
+~~~~~~~
+
+The static drop is at most 3% per rail. The drops of the two levels add, so
+the budget is split between them, and each level is signed off against its
+own share. Each SRAM is counted at 2 mW, which is 8 mW a partition.
+
+============  ==========  ============
+Level         Share       At TT, 0.7 V
+============  ==========  ============
+partition     1.0%        7 mV
+top           2.0%        14 mV
+total         3.0%        21 mV
+============  ==========  ============
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is at most 595 ps at SS from the clock pin to every flip-flop
+and macro of both levels.
+
+====================================================  ======
+Part of the path                                      Budget
+====================================================  ======
+clock pin to a partition clock pin                    320 ps
+inside the partition                                  220 ps
+reserve                                               55 ps
+total                                                 595 ps
+====================================================  ======
+
+Skew is at most 100 ps, measured at the leaves over every flip-flop and macro
+of both levels.
+
+====================================================  ======
+Between                                               Budget
+====================================================  ======
+the eight partition clock pins                        30 ps
+leaves inside a partition, SRAM clock pins included   50 ps
+the top's registers and the partitions' leaves        20 ps
+total                                                 100 ps
+====================================================  ======
+
+Sign-off of one level counts only that level's registers, so only the flat
+timing run across the hierarchy sees the whole skew.
+
+Lane count
+----------
+
+``LANES`` in the package ``ulc_pkg`` sets the number of MAC lanes in a
+partition. It is 2 in this release, and 4 is the other accepted value. The
+requirements accept 2 to 4, but three lanes would not divide the four layers
+evenly. The first synthesis runs the partition at both values and keeps the
+one whose cell count comes nearer 26,000.
+
+=======  ==========  ==========================================
+LANES    RE cycles   Partition cells after the first synthesis
+=======  ==========  ==========================================
+2        8           pending the first synthesis
+4        4           pending the first synthesis
+=======  ==========  ==========================================
+
+The measured cell counts and the value of ``LANES`` chosen from them are
+pending the first synthesis of the partition.
+
+Flow
+----
+
+A technology set-up script writes the platform for a run into the build folder
+from the installed kit. It may only remove cells or tighten rules. It sets the
+layers and tracks (M1 to M6 for partitions, M7 for the top's signals, M8 and M9
+for power), the dont-use and clock-cell lists, the per-layer R and C used
+before extraction, and a setup margin for each stage. The per-layer R and C
+must lie within 5% of OpenRCX, as a median over the block's routed nets.
+
+=============  =============
+Stage          Setup margin
+=============  =============
+placement      80 ps
+clock tree     50 ps
+global route   30 ps
+=============  =============
+
+A stage's WNS less its margin must never be more optimistic than the sign-off
+WNS. LVT is the main flavour. SLVT is used on critical paths and may take at
+most 35% of the cells.
+
+Synthesis is OpenROAD-flow-scripts, hierarchical, with clock gates inserted
+ahead of flip-flop mapping. Every later stage is a Tcl script of the project
+(scan, floorplan, power grid, placement, clock tree, routing and ECO), and each
+saves a database. The partition is run first. Its abstract and one Liberty view
+for each corner, each written in its own session from an SDC without
+``set_driving_cell``, feed the top.
+
+Verification
+------------
+
+The reference model implements the interface specification bit for bit. The
+self-checking top-level testbench is written from the interface specification,
+not from the RTL, by someone other than the RTL's author, and compares every
+record and read response with the model. Its runs
+are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Stimulus and check
+   * - ``workload``
+     - sustained samples at the shortest spacing and a weight packet for every
+       port in every slot. Measures core cycles per RE (at most 8 at two lanes)
+       and gives the activity for power
+   * - ``reset_core``
+     - core reset alone in a weight packet, a burst and an output record, and an
+       access in the first cycle after it ends. Checks the cut packet, the
+       records, and the first packet after the reset
+   * - ``reset_fh``
+     - fronthaul reset alone in a weight packet and an output record, and an
+       access in the first cycle after it ends. Checks the finished record and
+       that no word is lost or sent twice
+   * - ``anchor_bursts``
+     - bursts aligned with anchor boundaries, so that reads meet writes
+   * - ``slot_swap``
+     - new packets for every port across slot boundaries, ``anc_first`` in the
+       decision cycle and bursts right after it
+   * - ``fullscale``
+     - full-scale samples and anchors over all ramp angles, saturation counts
+   * - ``packets``
+     - every packet type and fault, register writes and reads, packet order
+   * - ``symbols``
+     - early ``smp_valid``, short and long symbols, REs before the first
+       ``smp_first``
+   * - ``backpressure``
+     - ``fho_ready`` held low, full output FIFO, dropped records, read responses
+   * - ``powerup``
+     - joint reset from an unknown state, then the first configuration packet
+
+Mutants are run from the first landing whose testbench passes, and coverage from
+RTL freeze. The ``signoff`` command covers the testbench on RTL and netlists,
+equivalence, clock-domain crossings, timing, layout and IR drop. The project's
+own scripts cover the rest: a scan shift simulation through every chain, a
+short four-state simulation in Icarus in which no control output is unknown
+after reset, flat timing across the hierarchy (insertion delay and skew to
+every flip-flop and macro at SS and FF), and every target that the command does
+not measure.
+
+Changes made by the interface specification
+-------------------------------------------
+
+The interface specification changed the first plan in the points below, and
+this plan follows it.
+
+* Reset assertion is synchronized in each domain as well as release, and
+  ``fhi_ready`` and ``fho_valid`` are ``fh_clk`` registers instead of falling
+  asynchronously. A ready that falls between edges can reach the sender too late
+  for its 1.28 ns budget, and the two sides then disagree on a transfer.
+* Words accepted before the fronthaul side sees a reset belong to the cut
+  packet, which is dropped whole.
+* The FIFO pointers are cleared only by a joint reset, and a reset of one domain
+  drains the FIFO instead. A reset that reaches a running domain can clear only
+  some bits of a Gray pointer.
+* Packet and record framing are cleared only by a joint reset, so that they
+  have a known value after power-up and survive a reset of either domain alone.
+* A record started on ``fho`` is finished after a fronthaul reset alone, with
+  its remaining words, so that the receiver never joins two records.
+* ``anc_first`` clears the complete flag of the port's inactive buffer and fixes
+  that buffer as the packet's target, and a swap in the same cycle is taken
+  first. Otherwise a packet that starts just before the swap can pair the old
+  anchors with the new slope.
+* After a core reset a port without an active packet activates its first
+  complete packet at once and uses it from the next RE with *k* = 0, instead of
+  computing a whole slot with zero weights.
+* The partition has ``psum_first`` and ``psum_symbol``, so that the top can
+  frame PRBs.
+* Bursts to a partition are at least 32 cycles apart.
+* The sample rotator's ramp is an accumulator of *s*/48 with 16 fractional
+  bits, restarted at every RE with *k* = 0, instead of a product *s* · *k* / 48.
+* ``LANES`` takes the values 2 and 4.
