@@ -94,6 +94,8 @@ after *k* = 3,275)
 short symbol           the new symbol starts at *k* = 0, the rest of    ``CNT_SYMBOL``
 (``smp_first`` before  the cut symbol is never produced, and its
 *k* = 3,275 was seen)  incomplete PRB is discarded
+early ``smp_first``    dropped like any early RE, and the current       ``CNT_SPACING``
+                       symbol goes on
 RE before the first    dropped, not counted
 ``smp_first`` after a
 core reset
@@ -257,11 +259,12 @@ with *j* = *k* mod 48 and the coefficients::
 
 The weight of each component of each layer is::
 
-    w = sat_12((A[n] * C0[j] + A[n+1] * C1[j] + 2048) >>> 12)
+    w = (A[n] * C0[j] + A[n+1] * C1[j] + 2048) >>> 12
 
-For *k* from 3,264 to 3,275 (*n* = 68) the weight is ``sat_12((A[68]*256 +
-2048) >>> 12)``. A port that holds no active packet has all weights 0. Each
-saturation adds one to ``CNT_SAT``.
+For *k* from 3,264 to 3,275 (*n* = 68) the weight is ``(A[68]*256 + 2048) >>>
+12``. A port that holds no active packet has all weights 0. Stored anchors
+never exceed 23,170 in magnitude, so every weight lies within ±1,449 and fits
+12 bits without saturation.
 
 Sample rotator
 ~~~~~~~~~~~~~~
@@ -274,7 +277,8 @@ of its active slope *s*::
     θ(k) = ((acc(k) + 32768) >>> 16) modulo 4096
 
 and each component of the result is ``sat_16((x * 19898 + 65536) >>> 17)``
-(the same for *y*). Each saturated component adds one to ``CNT_SAT``. The
+(the same for *y*). Each saturated component adds one to ``CNT_SAT``, on
+every port of every accepted RE, whether or not the port holds a packet. The
 accumulator restarts at every RE with *k* = 0.
 
 Lanes, partial sums and rounding
@@ -364,7 +368,10 @@ fall in the same cycle, the swap takes effect first and the packet is written
 to the buffer that is inactive after the swap. REs 3,264 to 3,275 still use
 anchor 68 of the old buffer. The new buffer's anchors and slope are used from
 the next RE with *k* = 0. If that RE does not carry symbol 0, ``CNT_SLOT_ERR``
-counts it, and the new buffer is used all the same.
+of the partition adds one (once, however many of its ports swapped), and the
+new buffer is used all the same. The complete flag of the buffer that was
+swapped out is cleared, so a port that receives no new packet keeps its
+weights at the next slot.
 
 After a core reset no port holds an active packet. A port without one
 activates its first complete packet at once. Its weights and slope are then
@@ -425,8 +432,8 @@ Offset    Name               Type  Reset   Function
 ``0x05``  ``SLOPE1``         RO    0       slope of local port 1
 ``0x06``  ``SLOPE2``         RO    0       slope of local port 2
 ``0x07``  ``SLOPE3``         RO    0       slope of local port 3
-``0x08``  ``CNT_SAT``        CNT   0       saturations in the sample rotator and interpolator
-``0x09``  ``CNT_SLOT_ERR``   CNT   0       swaps whose next RE 0 was not symbol 0
+``0x08``  ``CNT_SAT``        CNT   0       saturated components in the sample rotator
+``0x09``  ``CNT_SLOT_ERR``   CNT   0       swap decisions whose next RE 0 was not symbol 0
 ``0x0A``  ``CNT_SPACING``    CNT   0       early ``smp_valid`` dropped
 ``0x0B``  ``CNT_SYMBOL``     CNT   0       short and long symbols
 ``0x0C``  ``BUF_STATE``      RO    0       four bits for each local port *q*, see below

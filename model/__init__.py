@@ -1,0 +1,1 @@
+"""Utila-ULC reference model"""
