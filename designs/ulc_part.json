@@ -6,17 +6,15 @@
     "rtl/common/ulc_reset_sync.sv",
     "rtl/common/ulc_sram_256x128.sv",
     "rtl/common/ulc_sync.sv",
+    "rtl/part/ulc_carry_save_pkg.sv",
     "rtl/part/ulc_anchor_mem.sv",
     "rtl/part/ulc_anchor_port.sv",
-    "rtl/part/ulc_compress_3to2.sv",
-    "rtl/part/ulc_compress_4to2.sv",
     "rtl/part/ulc_cordic_directions.sv",
     "rtl/part/ulc_cordic_first.sv",
     "rtl/part/ulc_cordic_pair.sv",
     "rtl/part/ulc_cordic_triple.sv",
     "rtl/part/ulc_cordic_vector.sv",
     "rtl/part/ulc_cordic_vector_step.sv",
-    "rtl/part/ulc_csa_tree.sv",
     "rtl/part/ulc_interp.sv",
     "rtl/part/ulc_lane_join.sv",
     "rtl/part/ulc_mac_lane.sv",

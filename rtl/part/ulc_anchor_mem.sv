@@ -191,7 +191,15 @@ module ulc_anchor_mem
   );
 
   // One SRAM and its anchor registers for each port
-  for (genvar port = 0; port < 4; port++) begin : g_port
+  for (genvar port_index = 0; port_index < 4; port_index++) begin : g_port
+    logic packet_start;
+    logic step_valid;
+    logic write_valid;
+
+    assign packet_start = input_valid && input_first && input_port == port_index;
+    assign step_valid = step_done && burst_port == port_index;
+    assign write_valid = head_valid && head_port == port_index;
+
     ulc_anchor_port u_anchor_port (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -200,23 +208,23 @@ module ulc_anchor_mem
       .re_shift        (re_shift),
       .re_window       (re_window),
       .re_decide       (re_decide),
-      .packet_start    (input_valid && input_first && input_port == port),
-      .step_valid      (step_done && burst_port == port),
+      .packet_start    (packet_start),
+      .step_valid      (step_valid),
       .step            (step),
-      .write_valid     (head_valid && head_port == port),
+      .write_valid     (write_valid),
       .write_index     (head_index),
       .write_last      (head_last),
       .write_data      (head_data),
       .queue_full      (full),
-      .write_taken     (write_taken[port]),
-      .anchor_low      (anchor_low[port*128 +: 128]),
-      .anchor_low_next (low_next[port*128 +: 128]),
-      .anchor_high     (anchor_high[port*128 +: 128]),
-      .in_use          (port_in_use[port]),
-      .in_use_next     (in_use_next[port]),
-      .ramp_step       (ramp_step[port*23 +: 23]),
-      .buffer_state    (buffer_state[port*4 +: 4]),
-      .swapped         (swapped[port])
+      .write_taken     (write_taken[port_index]),
+      .anchor_low      (anchor_low[port_index*128 +: 128]),
+      .anchor_low_next (low_next[port_index*128 +: 128]),
+      .anchor_high     (anchor_high[port_index*128 +: 128]),
+      .in_use          (port_in_use[port_index]),
+      .in_use_next     (in_use_next[port_index]),
+      .ramp_step       (ramp_step[port_index*23 +: 23]),
+      .buffer_state    (buffer_state[port_index*4 +: 4]),
+      .swapped         (swapped[port_index])
     );
   end
 

@@ -12,9 +12,12 @@ module ulc_cordic_pair #(
   output logic [WIDTH-1:0] out_y
 );
 
-  // Iterations SHIFT and SHIFT+1 as four exact rows of in_x and in_y, as in
-  // ulc_cordic_triple; the carry out of the bits that the second shift drops
-  // becomes a unit term. The caller registers same (a == b) with the directions.
+  import ulc_carry_save_pkg::*;
+
+  // Iterations SHIFT and SHIFT+1 are summed from four exact rows of in_x and
+  // in_y as in ulc_cordic_triple, and the carry out of the bits that the second
+  // shift drops becomes a unit term. The caller registers same (a == b) with
+  // the directions.
   localparam int LOW = SHIFT + 1;
 
   logic a;
@@ -70,29 +73,10 @@ module ulc_cordic_pair #(
   logic [WIDTH-1:0] y_sum;
   logic [WIDTH-1:0] y_carry;
 
-  ulc_compress_4to2 #(
-    .WIDTH (WIDTH)
-  ) u_x_compress (
-    .in_a     (x_rows[0]),
-    .in_b     (x_rows[1]),
-    .in_c     (x_rows[2]),
-    .in_late  (x_rows[3]),
-    .carry_in (a),
-    .sum      (x_sum),
-    .carry    (x_carry)
-  );
-
-  ulc_compress_4to2 #(
-    .WIDTH (WIDTH)
-  ) u_y_compress (
-    .in_a     (y_rows[0]),
-    .in_b     (y_rows[1]),
-    .in_c     (y_rows[2]),
-    .in_late  (y_rows[3]),
-    .carry_in (a_clear),
-    .sum      (y_sum),
-    .carry    (y_carry)
-  );
+  assign x_sum = WIDTH'(sum_4to2(ROW'(x_rows[0]), ROW'(x_rows[1]), ROW'(x_rows[2]), ROW'(x_rows[3]), a));
+  assign x_carry = WIDTH'(carry_4to2(ROW'(x_rows[0]), ROW'(x_rows[1]), ROW'(x_rows[2]), ROW'(x_rows[3]), a));
+  assign y_sum = WIDTH'(sum_4to2(ROW'(y_rows[0]), ROW'(y_rows[1]), ROW'(y_rows[2]), ROW'(y_rows[3]), a_clear));
+  assign y_carry = WIDTH'(carry_4to2(ROW'(y_rows[0]), ROW'(y_rows[1]), ROW'(y_rows[2]), ROW'(y_rows[3]), a_clear));
 
   // Carry-propagate add, the unit term entering below the least significant bit
   assign out_x = WIDTH'(({x_sum, 1'b1} + {x_carry | WIDTH'(b), x_unit}) >> 1);

@@ -13,6 +13,8 @@ module ulc_cordic_triple #(
   output logic [WIDTH-1:0] out_y
 );
 
+  import ulc_carry_save_pkg::*;
+
   // Iterations SHIFT, SHIFT+1 and SHIFT+2 are summed from rows of in_x and
   // in_y. Every truncating shift of a partial result is split into the
   // shifted rows plus the carry out of their shifted-out bits, so the rows
@@ -125,29 +127,10 @@ module ulc_cordic_triple #(
     assign y_gamma_rows[row] = GAMMA_WIDTH'(y_rows[row][SECOND_LOW-1:0]);
   end
 
-  ulc_compress_4to2 #(
-    .WIDTH (GAMMA_WIDTH)
-  ) u_x_gamma (
-    .in_a     (x_gamma_rows[0]),
-    .in_b     (x_gamma_rows[1]),
-    .in_c     (x_gamma_rows[2]),
-    .in_late  (x_gamma_rows[3]),
-    .carry_in (a),
-    .sum      (x_gamma_sum),
-    .carry    (x_gamma_carry)
-  );
-
-  ulc_compress_4to2 #(
-    .WIDTH (GAMMA_WIDTH)
-  ) u_y_gamma (
-    .in_a     (y_gamma_rows[0]),
-    .in_b     (y_gamma_rows[1]),
-    .in_c     (y_gamma_rows[2]),
-    .in_late  (y_gamma_rows[3]),
-    .carry_in (a_clear),
-    .sum      (y_gamma_sum),
-    .carry    (y_gamma_carry)
-  );
+  assign x_gamma_sum = GAMMA_WIDTH'(sum_4to2(ROW'(x_gamma_rows[0]), ROW'(x_gamma_rows[1]), ROW'(x_gamma_rows[2]), ROW'(x_gamma_rows[3]), a));
+  assign x_gamma_carry = GAMMA_WIDTH'(carry_4to2(ROW'(x_gamma_rows[0]), ROW'(x_gamma_rows[1]), ROW'(x_gamma_rows[2]), ROW'(x_gamma_rows[3]), a));
+  assign y_gamma_sum = GAMMA_WIDTH'(sum_4to2(ROW'(y_gamma_rows[0]), ROW'(y_gamma_rows[1]), ROW'(y_gamma_rows[2]), ROW'(y_gamma_rows[3]), a_clear));
+  assign y_gamma_carry = GAMMA_WIDTH'(carry_4to2(ROW'(y_gamma_rows[0]), ROW'(y_gamma_rows[1]), ROW'(y_gamma_rows[2]), ROW'(y_gamma_rows[3]), a_clear));
 
   assign x_gamma_carry_b = x_gamma_carry | GAMMA_WIDTH'(b);
   assign y_gamma_carry_b = y_gamma_carry | GAMMA_WIDTH'(b_clear);
@@ -166,29 +149,25 @@ module ulc_cordic_triple #(
   assign x_gamma = x_gamma_sum[GAMMA_WIDTH-1:SECOND_LOW] + x_gamma_carry_b[GAMMA_WIDTH-1:SECOND_LOW] + {1'b0, x_gamma_into};
   assign y_gamma = y_gamma_sum[GAMMA_WIDTH-1:SECOND_LOW] + y_gamma_carry_b[GAMMA_WIDTH-1:SECOND_LOW] + {1'b0, y_gamma_into};
 
-  // Compress the eight rows of each output
+  // Compress the eight rows of each output in two 4:2 levels
+  logic [WIDTH-1:0] x_level [4];
+  logic [WIDTH-1:0] y_level [4];
   logic [WIDTH-1:0] x_tree_sum;
   logic [WIDTH-1:0] x_tree_carry;
   logic [WIDTH-1:0] y_tree_sum;
   logic [WIDTH-1:0] y_tree_carry;
 
-  ulc_csa_tree #(
-    .ROWS  (8),
-    .WIDTH (WIDTH)
-  ) u_x_tree (
-    .rows  (x_rows),
-    .sum   (x_tree_sum),
-    .carry (x_tree_carry)
-  );
+  for (genvar group = 0; group < 2; group++) begin : g_level
+    assign x_level[2*group] = WIDTH'(sum_4to2(ROW'(x_rows[4*group]), ROW'(x_rows[4*group+1]), ROW'(x_rows[4*group+2]), ROW'(x_rows[4*group+3]), 1'b0));
+    assign x_level[2*group+1] = WIDTH'(carry_4to2(ROW'(x_rows[4*group]), ROW'(x_rows[4*group+1]), ROW'(x_rows[4*group+2]), ROW'(x_rows[4*group+3]), 1'b0));
+    assign y_level[2*group] = WIDTH'(sum_4to2(ROW'(y_rows[4*group]), ROW'(y_rows[4*group+1]), ROW'(y_rows[4*group+2]), ROW'(y_rows[4*group+3]), 1'b0));
+    assign y_level[2*group+1] = WIDTH'(carry_4to2(ROW'(y_rows[4*group]), ROW'(y_rows[4*group+1]), ROW'(y_rows[4*group+2]), ROW'(y_rows[4*group+3]), 1'b0));
+  end
 
-  ulc_csa_tree #(
-    .ROWS  (8),
-    .WIDTH (WIDTH)
-  ) u_y_tree (
-    .rows  (y_rows),
-    .sum   (y_tree_sum),
-    .carry (y_tree_carry)
-  );
+  assign x_tree_sum = WIDTH'(sum_4to2(ROW'(x_level[0]), ROW'(x_level[1]), ROW'(x_level[2]), ROW'(x_level[3]), 1'b0));
+  assign x_tree_carry = WIDTH'(carry_4to2(ROW'(x_level[0]), ROW'(x_level[1]), ROW'(x_level[2]), ROW'(x_level[3]), 1'b0));
+  assign y_tree_sum = WIDTH'(sum_4to2(ROW'(y_level[0]), ROW'(y_level[1]), ROW'(y_level[2]), ROW'(y_level[3]), 1'b0));
+  assign y_tree_carry = WIDTH'(carry_4to2(ROW'(y_level[0]), ROW'(y_level[1]), ROW'(y_level[2]), ROW'(y_level[3]), 1'b0));
 
   // Add the small terms last, the late carries of the third shift on the late input
   // and the unit of x2 or y2 in the free carry slot
@@ -214,29 +193,10 @@ module ulc_cordic_triple #(
   assign x_gamma_term = WIDTH'(x_gamma_signed);
   assign y_gamma_term = WIDTH'(y_gamma_signed);
 
-  ulc_compress_4to2 #(
-    .WIDTH (WIDTH)
-  ) u_x_final (
-    .in_a     (x_tree_sum),
-    .in_b     (x_tree_carry),
-    .in_c     (x_small),
-    .in_late  (x_gamma_term),
-    .carry_in (x2_unit),
-    .sum      (x_final_sum),
-    .carry    (x_final_carry)
-  );
-
-  ulc_compress_4to2 #(
-    .WIDTH (WIDTH)
-  ) u_y_final (
-    .in_a     (y_tree_sum),
-    .in_b     (y_tree_carry),
-    .in_c     (y_small),
-    .in_late  (y_gamma_term),
-    .carry_in (y2_unit),
-    .sum      (y_final_sum),
-    .carry    (y_final_carry)
-  );
+  assign x_final_sum = WIDTH'(sum_4to2(ROW'(x_tree_sum), ROW'(x_tree_carry), ROW'(x_small), ROW'(x_gamma_term), x2_unit));
+  assign x_final_carry = WIDTH'(carry_4to2(ROW'(x_tree_sum), ROW'(x_tree_carry), ROW'(x_small), ROW'(x_gamma_term), x2_unit));
+  assign y_final_sum = WIDTH'(sum_4to2(ROW'(y_tree_sum), ROW'(y_tree_carry), ROW'(y_small), ROW'(y_gamma_term), y2_unit));
+  assign y_final_carry = WIDTH'(carry_4to2(ROW'(y_tree_sum), ROW'(y_tree_carry), ROW'(y_small), ROW'(y_gamma_term), y2_unit));
 
   assign out_x = x_final_sum + x_final_carry;
   assign out_y = y_final_sum + y_final_carry;

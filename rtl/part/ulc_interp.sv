@@ -16,9 +16,11 @@ module ulc_interp #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
+  import ulc_carry_save_pkg::*;
+
   localparam int SUM_WIDTH = 25;
 
-  // Coefficient of anchor n+1 for every fraction; fractions 48 to 63 act as 0
+  // Coefficient of anchor n+1 for every fraction, with fractions 48 to 63 taken as 0
   function automatic logic [7:0] next_coefficient(input int fraction);
     return (fraction < 48) ? 8'((256 * fraction + 24) / 48) : 8'd0;
   endfunction
@@ -87,14 +89,26 @@ module ulc_interp #(
       end
     end
 
-    ulc_csa_tree #(
-      .ROWS  (16),
-      .WIDTH (SUM_WIDTH)
-    ) u_tree (
-      .rows  (rows),
-      .sum   (tree_sum),
-      .carry (tree_carry)
-    );
+    // Three 4:2 levels, 16 rows to 2
+    logic [SUM_WIDTH-1:0] level_1 [8];
+    logic [SUM_WIDTH-1:0] level_2 [4];
+
+    for (genvar group = 0; group < 4; group++) begin : g_level_1
+      assign level_1[2*group] = SUM_WIDTH'(sum_4to2(ROW'(rows[4*group]), ROW'(rows[4*group+1]), ROW'(rows[4*group+2]),
+                                                    ROW'(rows[4*group+3]), 1'b0));
+      assign level_1[2*group+1] = SUM_WIDTH'(carry_4to2(ROW'(rows[4*group]), ROW'(rows[4*group+1]), ROW'(rows[4*group+2]),
+                                                        ROW'(rows[4*group+3]), 1'b0));
+    end
+
+    for (genvar group = 0; group < 2; group++) begin : g_level_2
+      assign level_2[2*group] = SUM_WIDTH'(sum_4to2(ROW'(level_1[4*group]), ROW'(level_1[4*group+1]), ROW'(level_1[4*group+2]),
+                                                    ROW'(level_1[4*group+3]), 1'b0));
+      assign level_2[2*group+1] = SUM_WIDTH'(carry_4to2(ROW'(level_1[4*group]), ROW'(level_1[4*group+1]), ROW'(level_1[4*group+2]),
+                                                        ROW'(level_1[4*group+3]), 1'b0));
+    end
+
+    assign tree_sum = SUM_WIDTH'(sum_4to2(ROW'(level_2[0]), ROW'(level_2[1]), ROW'(level_2[2]), ROW'(level_2[3]), 1'b0));
+    assign tree_carry = SUM_WIDTH'(carry_4to2(ROW'(level_2[0]), ROW'(level_2[1]), ROW'(level_2[2]), ROW'(level_2[3]), 1'b0));
 
     always_ff @(posedge clk) begin
       sum_2[part] <= tree_sum;

@@ -25,7 +25,7 @@ module ulc_lane_join
   // The rotator and the interpolators have fixed latencies that this block does not
   // know. Each RE starts in the first cycle in which its port 0 sample is present and
   // its first weight has been queued, so either stream may lead: the weights by up to
-  // four cycles (queue depth), the samples by up to RE_CYCLES - 2 (two REs of samples
+  // four cycles (queue depth), the samples by up to RE_CYCLES - 1 (two REs of samples
   // are kept, and one start may be pending). The weights always pass the queue, so
   // that the MAC takes them straight from registers.
   localparam int DEPTH = 4;

@@ -17,6 +17,8 @@ module ulc_mac_lane #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
+  import ulc_carry_save_pkg::*;
+
   localparam int SUM_WIDTH = 31;
 
   // Sum of the Booth rows: -2**16 for each of the twelve rows of a component, modulo 2**31
@@ -110,66 +112,64 @@ module ulc_mac_lane #(
   assign i_rows[12] = ROW_CONSTANT | (SUM_WIDTH'(i_last_units) << 10);
   assign q_rows[12] = ROW_CONSTANT | (SUM_WIDTH'(q_last_units) << 10);
 
-  // Compress the products
-  logic [SUM_WIDTH-1:0] i_product_sum;
-  logic [SUM_WIDTH-1:0] i_product_carry;
-  logic [SUM_WIDTH-1:0] q_product_sum;
-  logic [SUM_WIDTH-1:0] q_product_carry;
+  // Compress the products in three levels, 13 rows to 2: 4:2 groups and a 3:2 for a remainder of three
+  logic [SUM_WIDTH-1:0] level_1 [2][7];
+  logic [SUM_WIDTH-1:0] level_2 [2][4];
+  logic [SUM_WIDTH-1:0] product_sum [2];
+  logic [SUM_WIDTH-1:0] product_carry [2];
 
-  ulc_csa_tree #(
-    .ROWS  (13),
-    .WIDTH (SUM_WIDTH)
-  ) u_i_tree (
-    .rows  (i_rows),
-    .sum   (i_product_sum),
-    .carry (i_product_carry)
-  );
+  for (genvar part = 0; part < 2; part++) begin : g_tree
+    logic [SUM_WIDTH-1:0] rows [13];
 
-  ulc_csa_tree #(
-    .ROWS  (13),
-    .WIDTH (SUM_WIDTH)
-  ) u_q_tree (
-    .rows  (q_rows),
-    .sum   (q_product_sum),
-    .carry (q_product_carry)
-  );
+    if (part == 0) begin : g_real
+      assign rows = i_rows;
+    end else begin : g_imaginary
+      assign rows = q_rows;
+    end
+
+    for (genvar group = 0; group < 3; group++) begin : g_level_1
+      assign level_1[part][2*group] = SUM_WIDTH'(sum_4to2(ROW'(rows[4*group]), ROW'(rows[4*group+1]), ROW'(rows[4*group+2]),
+                                                          ROW'(rows[4*group+3]), 1'b0));
+      assign level_1[part][2*group+1] = SUM_WIDTH'(carry_4to2(ROW'(rows[4*group]), ROW'(rows[4*group+1]), ROW'(rows[4*group+2]),
+                                                              ROW'(rows[4*group+3]), 1'b0));
+    end
+    assign level_1[part][6] = rows[12];
+
+    assign level_2[part][0] = SUM_WIDTH'(sum_4to2(ROW'(level_1[part][0]), ROW'(level_1[part][1]), ROW'(level_1[part][2]),
+                                                  ROW'(level_1[part][3]), 1'b0));
+    assign level_2[part][1] = SUM_WIDTH'(carry_4to2(ROW'(level_1[part][0]), ROW'(level_1[part][1]), ROW'(level_1[part][2]),
+                                                    ROW'(level_1[part][3]), 1'b0));
+    assign level_2[part][2] = SUM_WIDTH'(sum_3to2(ROW'(level_1[part][4]), ROW'(level_1[part][5]), ROW'(level_1[part][6])));
+    assign level_2[part][3] = SUM_WIDTH'(carry_3to2(ROW'(level_1[part][4]), ROW'(level_1[part][5]), ROW'(level_1[part][6]), 1'b0));
+
+    assign product_sum[part] = SUM_WIDTH'(sum_4to2(ROW'(level_2[part][0]), ROW'(level_2[part][1]), ROW'(level_2[part][2]),
+                                                   ROW'(level_2[part][3]), 1'b0));
+    assign product_carry[part] = SUM_WIDTH'(carry_4to2(ROW'(level_2[part][0]), ROW'(level_2[part][1]), ROW'(level_2[part][2]),
+                                                       ROW'(level_2[part][3]), 1'b0));
+  end
 
   // Carry-save accumulator, restarted by in_first
   logic [SUM_WIDTH-1:0] i_accumulator_sum;
   logic [SUM_WIDTH-1:0] i_accumulator_carry;
   logic [SUM_WIDTH-1:0] q_accumulator_sum;
   logic [SUM_WIDTH-1:0] q_accumulator_carry;
+  logic [SUM_WIDTH-1:0] i_kept_sum;
+  logic [SUM_WIDTH-1:0] i_kept_carry;
+  logic [SUM_WIDTH-1:0] q_kept_sum;
+  logic [SUM_WIDTH-1:0] q_kept_carry;
   logic [SUM_WIDTH-1:0] i_next_sum;
   logic [SUM_WIDTH-1:0] i_next_carry;
   logic [SUM_WIDTH-1:0] q_next_sum;
   logic [SUM_WIDTH-1:0] q_next_carry;
-  logic [SUM_WIDTH-1:0] keep;
 
-  assign keep = {SUM_WIDTH{~in_first}};
-
-  ulc_compress_4to2 #(
-    .WIDTH (SUM_WIDTH)
-  ) u_i_accumulate (
-    .in_a     (i_accumulator_sum & keep),
-    .in_b     (i_accumulator_carry & keep),
-    .in_c     (i_product_sum),
-    .in_late  (i_product_carry),
-    .carry_in (1'b0),
-    .sum      (i_next_sum),
-    .carry    (i_next_carry)
-  );
-
-  ulc_compress_4to2 #(
-    .WIDTH (SUM_WIDTH)
-  ) u_q_accumulate (
-    .in_a     (q_accumulator_sum & keep),
-    .in_b     (q_accumulator_carry & keep),
-    .in_c     (q_product_sum),
-    .in_late  (q_product_carry),
-    .carry_in (1'b0),
-    .sum      (q_next_sum),
-    .carry    (q_next_carry)
-  );
+  assign i_kept_sum = in_first ? '0 : i_accumulator_sum;
+  assign i_kept_carry = in_first ? '0 : i_accumulator_carry;
+  assign q_kept_sum = in_first ? '0 : q_accumulator_sum;
+  assign q_kept_carry = in_first ? '0 : q_accumulator_carry;
+  assign i_next_sum = SUM_WIDTH'(sum_4to2(ROW'(i_kept_sum), ROW'(i_kept_carry), ROW'(product_sum[0]), ROW'(product_carry[0]), 1'b0));
+  assign i_next_carry = SUM_WIDTH'(carry_4to2(ROW'(i_kept_sum), ROW'(i_kept_carry), ROW'(product_sum[0]), ROW'(product_carry[0]), 1'b0));
+  assign q_next_sum = SUM_WIDTH'(sum_4to2(ROW'(q_kept_sum), ROW'(q_kept_carry), ROW'(product_sum[1]), ROW'(product_carry[1]), 1'b0));
+  assign q_next_carry = SUM_WIDTH'(carry_4to2(ROW'(q_kept_sum), ROW'(q_kept_carry), ROW'(product_sum[1]), ROW'(product_carry[1]), 1'b0));
 
   logic                 last_1;
   logic [TAG_WIDTH-1:0] tag_1;

@@ -20,8 +20,9 @@ module ulc_psum_out
 );
 
   // Layer l comes from lane l / LAYERS_PER_LANE, slot l % LAYERS_PER_LANE, and the slots
-  // of an RE leave the lanes four cycles apart. Layer 0 is sent OUTPUT_DELAY cycles
-  // after slot 0 is out, the earliest at which layer 1 to 3 follow without a gap.
+  // of an RE leave the lanes four cycles apart. Layer 0 is loaded into the output
+  // register OUTPUT_DELAY cycles after slot 0 is out, the earliest cycle from which
+  // layers 1 to 3 can follow it without a gap.
   localparam int LAYERS_PER_LANE = 4 / LANES;
   localparam int OUTPUT_DELAY = 4 * (LAYERS_PER_LANE - 1) + 1 - LAYERS_PER_LANE;
   localparam logic [3:0] FIRST_POSITION = 4'(OUTPUT_DELAY);

@@ -31,11 +31,9 @@ module ulc_rotator #(
     return {direction[1] ~^ direction[2], direction[0] ~^ direction[2], direction[0] ~^ direction[1]};
   endfunction
 
-  // Half turn and the residual angle after it
-  logic        flip;
+  // Residual angle after the half turn
   logic [15:0] start_angle;
 
-  assign flip = in_angle[11] ^ in_angle[10];
   assign start_angle = {in_angle[10], in_angle[10:0], 4'b0000};
 
   // Result of the last iteration, one cycle before the output
@@ -44,7 +42,8 @@ module ulc_rotator #(
 
   if (!LONG) begin : g_short
     // Directions of iterations 0 to 5, decided from the angle alone
-    logic [5:0]  first_direction;
+    logic [2:0]  unused_direction_0;
+    logic [2:0]  later_direction;
     logic [15:0] angle_after_first;
 
     ulc_cordic_directions #(
@@ -52,7 +51,7 @@ module ulc_rotator #(
       .COUNT (6)
     ) u_first_directions (
       .angle      (start_angle),
-      .direction  (first_direction),
+      .direction  ({later_direction, unused_direction_0}),
       .angle_next (angle_after_first)
     );
 
@@ -73,8 +72,7 @@ module ulc_rotator #(
       ) u_first (
         .in_i      (in_data[32*value+16 +: 16]),
         .in_q      (in_data[32*value +: 16]),
-        .flip      (flip),
-        .direction (first_direction[2:0]),
+        .in_angle  (in_angle),
         .out_x     (x_next),
         .out_y     (y_next)
       );
@@ -86,9 +84,9 @@ module ulc_rotator #(
     end
 
     always_ff @(posedge clk) begin
-      direction_1 <= first_direction[5:3];
-      same_1 <= same_of(first_direction[5:3]);
-      odd_1 <= ^first_direction[5:3];
+      direction_1 <= later_direction;
+      same_1 <= same_of(later_direction);
+      odd_1 <= ^later_direction;
       angle_1 <= angle_after_first;
     end
 
@@ -212,11 +210,10 @@ module ulc_rotator #(
       end
     end
   end else begin : g_long
-    // Stage 1: register the values with the half turn and directions 0 to 2
-    logic [2:0]           first_direction;
+    // Stage 1: register the values with the angle and the residual angle after iteration 2
+    logic [2:0]           unused_direction_0;
     logic [15:0]          angle_after_first;
-    logic                 flip_1;
-    logic [2:0]           direction_1;
+    logic [11:0]          angle_in_1;
     logic [15:0]          angle_1;
     logic [32*VALUES-1:0] data_1;
 
@@ -225,13 +222,12 @@ module ulc_rotator #(
       .COUNT (3)
     ) u_first_directions (
       .angle      (start_angle),
-      .direction  (first_direction),
+      .direction  (unused_direction_0),
       .angle_next (angle_after_first)
     );
 
     always_ff @(posedge clk) begin
-      flip_1 <= flip;
-      direction_1 <= first_direction;
+      angle_in_1 <= in_angle;
       angle_1 <= angle_after_first;
       data_1 <= in_data;
     end
@@ -263,8 +259,7 @@ module ulc_rotator #(
       ) u_first (
         .in_i      (data_1[32*value+16 +: 16]),
         .in_q      (data_1[32*value +: 16]),
-        .flip      (flip_1),
-        .direction (direction_1),
+        .in_angle  (angle_in_1),
         .out_x     (x_next),
         .out_y     (y_next)
       );

@@ -10,6 +10,8 @@ module ulc_rotator_scale #(
   output logic             out_saturated
 );
 
+  import ulc_carry_save_pkg::*;
+
   localparam int PRODUCT_WIDTH = WIDTH + 18;
 
   // Canonical signed digit of GAIN at a bit position: -1, 0 or 1
@@ -86,18 +88,77 @@ module ulc_rotator_scale #(
   end
   assign rows[DIGITS] = PRODUCT_WIDTH'(rounding_constant());
 
+  // Rows left after one level of 4:2 compressors and a 3:2 for a remainder of three
+  function automatic int next_count(input int count);
+    int remainder;
+    remainder = count % 4;
+    return (count / 4) * 2 + ((remainder == 3) ? 2 : remainder);
+  endfunction
+
+  function automatic int rows_at(input int level);
+    int left;
+    left = DIGITS + 1;
+    for (int step = 0; step < level; step++) begin
+      left = next_count(left);
+    end
+    return left;
+  endfunction
+
+  function automatic int level_count();
+    int levels;
+    levels = 0;
+    while (rows_at(levels) > 2) begin
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
   // Sum the rows
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int COUNT = rows_at(level);
+    localparam int GROUPS = COUNT / 4;
+    localparam int REMAINDER = COUNT % 4;
+
+    logic [PRODUCT_WIDTH-1:0] current [COUNT];
+    logic [PRODUCT_WIDTH-1:0] reduced [next_count(COUNT)];
+
+    if (level == 0) begin : g_first
+      assign current = rows;
+    end else begin : g_later
+      assign current = g_level[level-1].reduced;
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign reduced[2*group] = PRODUCT_WIDTH'(sum_4to2(ROW'(current[4*group]), ROW'(current[4*group+1]),
+                                                        ROW'(current[4*group+2]), ROW'(current[4*group+3]), 1'b0));
+      assign reduced[2*group+1] = PRODUCT_WIDTH'(carry_4to2(ROW'(current[4*group]), ROW'(current[4*group+1]),
+                                                            ROW'(current[4*group+2]), ROW'(current[4*group+3]), 1'b0));
+    end
+
+    if (REMAINDER == 3) begin : g_three
+      assign reduced[2*GROUPS] = PRODUCT_WIDTH'(sum_3to2(ROW'(current[4*GROUPS]), ROW'(current[4*GROUPS+1]),
+                                                         ROW'(current[4*GROUPS+2])));
+      assign reduced[2*GROUPS+1] = PRODUCT_WIDTH'(carry_3to2(ROW'(current[4*GROUPS]), ROW'(current[4*GROUPS+1]),
+                                                             ROW'(current[4*GROUPS+2]), 1'b0));
+    end else begin : g_pass
+      for (genvar row = 0; row < REMAINDER; row++) begin : g_row
+        assign reduced[2*GROUPS+row] = current[4*GROUPS+row];
+      end
+    end
+  end
+
   logic [PRODUCT_WIDTH-1:0] tree_sum;
   logic [PRODUCT_WIDTH-1:0] tree_carry;
 
-  ulc_csa_tree #(
-    .ROWS  (DIGITS + 1),
-    .WIDTH (PRODUCT_WIDTH)
-  ) u_tree (
-    .rows  (rows),
-    .sum   (tree_sum),
-    .carry (tree_carry)
-  );
+  if (LEVELS > 0) begin : g_tree
+    assign tree_sum = g_level[LEVELS-1].reduced[0];
+    assign tree_carry = g_level[LEVELS-1].reduced[1];
+  end else begin : g_single
+    assign tree_sum = rows[0];
+    assign tree_carry = rows[1];
+  end
 
   // Clamp to 16 bits, or keep the low 16 bits where the result always fits
   if (SATURATE) begin : g_saturate

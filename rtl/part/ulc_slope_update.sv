@@ -10,6 +10,8 @@ module ulc_slope_update (
   output logic [11:0] next_slope
 );
 
+  import ulc_carry_save_pkg::*;
+
   // wrap(slope + (wrap(step - slope) >>> G)) is formed as
   // slope - (slope >>> G) + (step >>> G) - borrow, where borrow says that the
   // shifted-out bits of step are below those of slope. When step - slope
@@ -37,21 +39,15 @@ module ulc_slope_update (
   assign overflow = (step[11] ^ slope[11]) & (step[11] ? below : ~below);
 
   // One 4:2 level, the borrow in its free carry slot, and the carry-propagate add
+  logic [11:0] correction_taken;
+  logic [11:0] slope_shifted_inverted;
   logic [11:0] sum;
   logic [11:0] carry;
 
-  ulc_compress_4to2 #(
-    .WIDTH (12)
-  ) u_compress (
-    .in_a     (slope),
-    .in_b     (~slope_shifted),
-    .in_c     (step_shifted),
-    .in_late  (overflow ? correction : 12'd0),
-    .carry_in (no_borrow),
-    .sum      (sum),
-    .carry    (carry)
-  );
-
+  assign correction_taken = overflow ? correction : 12'd0;
+  assign slope_shifted_inverted = ~slope_shifted;
+  assign sum = 12'(sum_4to2(ROW'(slope), ROW'(slope_shifted_inverted), ROW'(step_shifted), ROW'(correction_taken), no_borrow));
+  assign carry = 12'(carry_4to2(ROW'(slope), ROW'(slope_shifted_inverted), ROW'(step_shifted), ROW'(correction_taken), no_borrow));
   assign next_slope = sum + carry;
 
 endmodule

@@ -165,15 +165,15 @@ module ulc_smp_sched
   assign re_symbol = input_symbol;
 
   // Ramp angle of each port
-  for (genvar port = 0; port < 4; port++) begin : g_ramp
+  for (genvar port_index = 0; port_index < 4; port_index++) begin : g_ramp
     ulc_ramp_angle u_ramp_angle (
       .clk        (clk),
       .rst_n      (rst_n),
       .advance    (accept),
       .restart    (accept_first),
-      .step       (ramp_step[port*23 +: 23]),
-      .angle_next (angle_next[port]),
-      .angle      (angle[port])
+      .step       (ramp_step[port_index*23 +: 23]),
+      .angle_next (angle_next[port_index]),
+      .angle      (angle[port_index])
     );
   end
 

@@ -1,9 +1,4 @@
-"""Bit-level model of the arithmetic as the RTL computes it
-
-Each function mirrors the row and carry structure of one RTL block, so that
-check_algorithms.py can compare it with the golden formulas far faster and
-more widely than a simulation can.
-"""
+"""Bit-level model of the RTL arithmetic"""
 
 from golden import ATAN, wrap
 
@@ -53,35 +48,20 @@ def angle_start(angle):
 
 
 def rotate_first(i_value, q_value, flip, d0, d1, d2):
-    s = -1 if flip else 1
-    e0 = 1 if d0 else -1
-    e1 = 1 if d1 else -1
-    e2 = 1 if d2 else -1
-    x_terms = [
-        (i_value, 3, s < 0),
-        (i_value, 2, -s * e0 * e1 < 0),
-        (i_value, 1, -s * e0 * e2 < 0),
-        (i_value, 0, -s * e1 * e2 < 0),
-        (q_value, 3, -s * e0 < 0),
-        (q_value, 2, -s * e1 < 0),
-        (q_value, 1, -s * e2 < 0),
-        (q_value, 0, s * e0 * e1 * e2 < 0),
-    ]
-    y_terms = [
-        (q_value, 3, s < 0),
-        (q_value, 2, -s * e0 * e1 < 0),
-        (q_value, 1, -s * e0 * e2 < 0),
-        (q_value, 0, -s * e1 * e2 < 0),
-        (i_value, 3, s * e0 < 0),
-        (i_value, 2, s * e1 < 0),
-        (i_value, 1, s * e2 < 0),
-        (i_value, 0, -s * e0 * e1 * e2 < 0),
-    ]
-    x_sum, x_constant = signed_rows(x_terms)
-    y_sum, y_constant = signed_rows(y_terms)
-    x_value = wrap((x_sum + x_constant + d2) >> 1, WIDTH)
-    y_value = wrap((y_sum + y_constant + (1 - d2)) >> 1, WIDTH)
-    return x_value, y_value
+    """Twice the result of iterations 0 to 2 as the A rows plus the V rows,
+    which direction 2 adds or subtracts as a whole."""
+    x_a = [(i_value, 3, flip), (i_value, 2, not (flip ^ d0 ^ d1)), (q_value, 3, flip ^ d0), (q_value, 2, flip ^ d1)]
+    x_v = [(i_value, 1, flip ^ d0), (i_value, 0, flip ^ d1), (q_value, 1, not flip), (q_value, 0, flip ^ d0 ^ d1)]
+    y_a = [(q_value, 3, flip), (q_value, 2, not (flip ^ d0 ^ d1)), (i_value, 3, not (flip ^ d0)), (i_value, 2, not (flip ^ d1))]
+    y_v = [(q_value, 1, flip ^ d0), (q_value, 0, flip ^ d1), (i_value, 1, flip), (i_value, 0, not (flip ^ d0 ^ d1))]
+    results = []
+    for a_terms, v_terms, round_up in ((x_a, x_v, d2), (y_a, y_v, 1 - d2)):
+        a_sum, a_units = signed_rows(a_terms)
+        v_sum, v_units = signed_rows(v_terms)
+        v_total = v_sum + v_units
+        twice = a_sum + a_units + (v_total if d2 else -v_total) + round_up
+        results.append(wrap(twice >> 1, WIDTH))
+    return tuple(results)
 
 
 # Rotation, three iterations k..k+2 from resolved x and y

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the RTL algorithms with the golden formulas
-
-The slope loop is checked for every slope, step and loop gain. The rotator is
-checked for every angle on corner and random values, its three-iteration step
-for every direction pattern, and the interpolator and Booth rows on every
-fraction and weight.
-"""
+"""Comparison of the RTL algorithms with the golden formulas"""
 
 import random
 import sys

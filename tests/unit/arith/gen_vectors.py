@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Write stimulus and expected results of the arithmetic unit tests
-
-Usage: gen_vectors.py OUTDIR [UNIT ...]
-
-Each unit gets UNIT.in and UNIT.out in OUTDIR, one hexadecimal word per line
-for $readmemh, and UNIT.count with the number of lines. A stimulus word starts
-with a 2-bit mode: 0 idle cycle, 1 valid input, 2 reset cycle.
-"""
+"""Stimulus and expected results of the arithmetic unit tests"""
 
 import math
 import os
@@ -15,6 +8,7 @@ import sys
 
 import golden
 
+# Mode in the top two bits of every stimulus word
 IDLE, VALID, RESET = 0, 1, 2
 CORNERS = [-32768, -32767, -16384, -1, 0, 1, 16383, 32766, 32767]
 FULL_SCALE = [(-32768, -32768), (32767, 32767), (-32768, 32767), (32767, -32768)]
@@ -33,6 +27,7 @@ def pack(fields):
 
 
 def write(outdir, name, stimulus, expected, stimulus_bits, expected_bits):
+    """Write NAME.in and NAME.out for $readmemh, one word a line, and NAME.count."""
     digits_in = (stimulus_bits + 3) // 4
     digits_out = (expected_bits + 3) // 4
     with open(os.path.join(outdir, name + ".in"), "w") as handle:
@@ -264,6 +259,9 @@ UNITS = {
 
 
 def main():
+    if len(sys.argv) < 2:
+        print("usage: gen_vectors.py OUTDIR [UNIT ...]")
+        return 2
     outdir = sys.argv[1]
     units = sys.argv[2:] or list(UNITS)
     os.makedirs(outdir, exist_ok=True)

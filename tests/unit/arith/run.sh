@@ -1,5 +1,5 @@
 #!/bin/bash
-# Arithmetic unit tests: algorithm checks, lint, and Verilator testbenches
+# Arithmetic unit tests
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -11,9 +11,7 @@ mkdir -p "$build"
 
 common=(
   "$rtl/common/ulc_pkg.sv"
-  "$rtl/part/ulc_compress_3to2.sv"
-  "$rtl/part/ulc_compress_4to2.sv"
-  "$rtl/part/ulc_csa_tree.sv"
+  "$rtl/part/ulc_carry_save_pkg.sv"
 )
 rotator=("${common[@]}"
   "$rtl/part/ulc_cordic_directions.sv"
@@ -101,7 +99,7 @@ simulate() {
 simulate rotator_sample tb_ulc_rotator rotator_sample "${rotator[@]}"
 simulate rotator_anchor tb_ulc_rotator rotator_anchor -GVALUES=4 -GGAIN=9949 -GSATURATE=0 -GLATENCY=8 "${rotator[@]}"
 simulate cordic_vector tb_ulc_cordic_vector vector "${vector[@]}"
-simulate slope_update tb_ulc_slope_update "" "$rtl/part/ulc_compress_4to2.sv" "$rtl/part/ulc_slope_update.sv"
+simulate slope_update tb_ulc_slope_update "" "$rtl/part/ulc_carry_save_pkg.sv" "$rtl/part/ulc_slope_update.sv"
 simulate slope_track tb_ulc_slope_track track "${tracker[@]}"
 simulate interp tb_ulc_interp interp "${interp[@]}"
 simulate mac_lane tb_ulc_mac_lane mac "${mac[@]}"

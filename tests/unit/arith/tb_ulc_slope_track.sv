@@ -70,7 +70,7 @@ module tb_ulc_slope_track;
     repeat (3) @(posedge clk);
     #1;
 
-    // One stimulus word a cycle; check the slopes where the expected word asks
+    // Apply one stimulus word a cycle and check the slopes where the expected word asks
     for (int index = 0; index < count; index++) begin
       logic [1:0] mode;
       mode = stimulus[index][154:153];

@@ -45,7 +45,7 @@ class Scenario:
         return (self.random.randint(-20000, 20000), self.random.randint(-20000, 20000))
 
     def packet(self, cycle, port, slope, scale=24000, weak=()):
-        """Anchors of a ramp of slope anchors-per-turn/4096, with some weak anchors."""
+        """Burst of 69 anchors whose phase grows by slope (4,096 to a turn) from anchor to anchor."""
         phases = [self.random.uniform(0, 2 * math.pi) for _ in range(4)]
         for n in range(ANCHORS):
             layers = []
@@ -124,8 +124,11 @@ def build_scenario(seed, spacing):
     decision_cycle = scenario.cycle + 3264 * spacing
     scenario.packet(decision_cycle, 2, 300)
     scenario.symbol(13, SUBCARRIERS)
+
+    # Make a long symbol, counted once
     scenario.sample(0, 13)
     scenario.sample(0, 13)
+
     print("scenario: symbol 0, a port 3 burst over the prefetch read at k = 48")
     scenario.packet(scenario.cycle + 48 * spacing - 12, 3, -20)
     scenario.symbol(0, 100)
@@ -169,7 +172,7 @@ def run(build, package, units, threads):
     sources.append(f"{REPOSITORY}/tests/unit/part/tb_ulc_part.sv")
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "tb_ulc_part",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "--Mdir", os.path.join(build, "obj"),
-               "-o", "tb_ulc_part"] + os.environ.get("PART_TEST_DEFINES", "").split() + sources
+               "-o", "tb_ulc_part"] + sources
     print("build:", " ".join(command[:8]), "...")
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(build, "obj", "tb_ulc_part")
