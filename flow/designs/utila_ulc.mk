@@ -1,0 +1,38 @@
+# Top synthesis settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = utila_ulc
+export DESIGN_NICKNAME = utila_ulc
+
+# Sources, found at make time. The partition is read whole, since the reader elaborates every module it
+# is given, and kept as a black box.
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/top/*.sv)) \
+  $(sort $(wildcard $(RTL_DIR)/part/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = ulc_part
+
+# Constraints and layers
+export SDC_FILE = $(PROJECT_DIR)/constraints/utila_ulc.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export MAX_ROUTING_LAYER = M7
+
+# The SRAM wrapper among the common sources names the anchor SRAM. The hardened partition joins once its
+# abstract exists.
+PARTITION_DIR = $(BUILD_DIR)/ulc_part
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(wildcard $(PARTITION_DIR)/ulc_part.lef)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(wildcard $(PARTITION_DIR)/ulc_part_slow.lib)
+
+# Synthesis at the slow corner, keeping every module, with the project's own script
+export CORNER = WC
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS ?= -noabc
+export ABC_AREA ?= 0
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+
+# Inferred clock gates. An ICGx1 takes the area of about three enable muxes, so groups of fewer than
+# four registers keep their muxes.
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS ?= 4

@@ -1,0 +1,77 @@
+# Synthesis with inferred clock gates
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Drop the parameters that the reader leaves on black-box instances (the partition's generate
+# variables), since the netlist reader of the later stages takes none.
+foreach blackbox [env_var_or_empty SYNTH_BLACKBOXES] {
+    set dump [tee -q -s result.string dump t:$blackbox]
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {
+        setparam -unset $name t:$blackbox
+    }
+}
+
+# Coarse synthesis, keeping every module above the size threshold
+set synth_args [list {*}[env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -run :fine
+convert_liberty_areas
+keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+synth -flatten -run coarse:fine {*}$synth_args
+
+# Fine synthesis to generic gates
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Name registers after the signals they drive
+yosys rename -wire t:\$_*DFF*
+
+# Gate every group of enabled registers with an ICG ahead of flop mapping. The test enable is tied low
+# here, and the scan step connects it to scan_en.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# Store every second register of each register-to-register chain inverted. The kit's flops have only a
+# QN output, so every plain connection between two registers would otherwise take an inverter.
+set registers $::env(OBJECTS_DIR)/registers
+write_json $registers.json
+exec $::env(PYTHON_EXE) [file dirname $::env(SYNTH_SCRIPT)]/flip_registers.py $registers.json $registers.flipped.json >@ stdout
+delete =A:blackbox %n
+read_json $registers.flipped.json
+hierarchy -top $::env(DESIGN_NAME)
+
+# Map registers to the first flavour only
+dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$lib_dont_use_args
+opt
+
+# Map logic to the first flavour only. Timing repair moves the critical cells to SLVT later, since ABC
+# would otherwise pick between the flavours' equal areas at random.
+set flavour [lindex $::env(VT_LIST) 0]
+set map_args [list -script $abc_script -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)]
+foreach lib [lsearch -all -inline -glob $::env(LIB_FILES) *_${flavour}_*] {
+    lappend map_args -liberty $lib
+}
+setundef -zero
+abc {*}$map_args {*}$lib_dont_use_args
+splitnets
+opt_clean -purge
+
+# Tie cells and port buffers
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Report and check
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+# Write the netlist, and the ports of each black box for timing before its abstract exists
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+if {[env_var_exists_and_non_empty SYNTH_BLACKBOXES]} {
+    select {*}[lmap blackbox $::env(SYNTH_BLACKBOXES) { string cat = $blackbox }]
+    write_verilog -blackboxes -noattr -selected $::env(RESULTS_DIR)/1_2_blackboxes.v
+    select -clear
+}
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
