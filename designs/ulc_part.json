@@ -7,6 +7,8 @@
     "rtl/common/ulc_sram_256x128.sv",
     "rtl/common/ulc_sync.sv",
     "rtl/part/ulc_carry_save_pkg.sv",
+    "rtl/part/ulc_add_pair.sv",
+    "rtl/part/ulc_add_sub.sv",
     "rtl/part/ulc_anchor_mem.sv",
     "rtl/part/ulc_anchor_port.sv",
     "rtl/part/ulc_cordic_directions.sv",
@@ -15,6 +17,7 @@
     "rtl/part/ulc_cordic_triple.sv",
     "rtl/part/ulc_cordic_vector.sv",
     "rtl/part/ulc_cordic_vector_step.sv",
+    "rtl/part/ulc_full_add.sv",
     "rtl/part/ulc_interp.sv",
     "rtl/part/ulc_lane_join.sv",
     "rtl/part/ulc_mac_lane.sv",
@@ -24,7 +27,10 @@
     "rtl/part/ulc_psum_out.sv",
     "rtl/part/ulc_ramp_angle.sv",
     "rtl/part/ulc_ramp_step.sv",
+    "rtl/part/ulc_ripple_add.sv",
+    "rtl/part/ulc_ripple_chain.sv",
     "rtl/part/ulc_rotator.sv",
+    "rtl/part/ulc_rotator_gain.sv",
     "rtl/part/ulc_rotator_scale.sv",
     "rtl/part/ulc_slope_track.sv",
     "rtl/part/ulc_slope_update.sv",

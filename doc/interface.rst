@@ -340,7 +340,9 @@ Port             Dir  Width  Function
 
 A weight packet reaches a partition as a burst of 69 anchors on 69 consecutive
 cycles, anchor 0 first, with no back-pressure. Bursts are at least 32
-cycles apart. Register accesses are at least four cycles apart, and a read
+cycles apart. The partition completes a packet, and has applied its slope
+updates, within 64 cycles of its last anchor, and the top starts no other
+packet before then. Register accesses are at least four cycles apart, and a read
 returns its data on ``cfg_rdata`` two cycles after ``cfg_valid``.
 
 Each accepted RE gives four partial sums, layers 0 to 3 in that order, within

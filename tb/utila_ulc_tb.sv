@@ -19,6 +19,7 @@ module utila_ulc_tb;
   localparam logic [3:0] EV_FH_RESET_ON_HOLD = 4'h5;
   localparam logic [3:0] EV_CHECK = 4'h6;
   localparam logic [3:0] EV_MARK = 4'h7;
+  localparam logic [3:0] EV_CORE_RESET_AFTER_LAST = 4'h8;
   localparam logic [3:0] EV_END = 4'hF;
 
   // fho_ready modes
@@ -30,9 +31,6 @@ module utila_ulc_tb;
   // fh_clk half period, and its first rising edge 10 ps off the core edges
   localparam realtime FH_HALF_PERIOD = 1.28;
   localparam realtime FH_FIRST_EDGE = 0.25;
-
-  // Core-side inputs change this long after a core_clk rising edge
-  localparam realtime CORE_DRIVE_DELAY = 0.2;
 
   // Cycles allowed after the end event for the last outputs
   localparam int DRAIN_LIMIT = 20000;
@@ -151,6 +149,11 @@ module utila_ulc_tb;
   int trigger_length;
   int trigger_deadline;
   int trigger_release;
+  bit last_armed;
+  int last_offset;
+  int last_length;
+  int last_reset_at;
+  int last_release_at;
 
   function automatic logic [31:0] xorshift(input logic [31:0] value);
     logic [31:0] x;
@@ -170,6 +173,15 @@ module utila_ulc_tb;
       out[16*index +: 16] = field;
     end
     return out;
+  endfunction
+
+  function automatic logic signed [15:0] corner(input logic [1:0] select);
+    case (select)
+      2'd0: return -16'sd32768;
+      2'd1: return 16'sd32767;
+      2'd2: return 16'sd0;
+      default: return 16'sd20000;
+    endcase
   endfunction
 
   function automatic string describe(input logic [255:0] record);
@@ -261,6 +273,11 @@ module utila_ulc_tb;
     trigger_length = 0;
     trigger_deadline = 0;
     trigger_release = 0;
+    last_armed = 1'b0;
+    last_offset = 0;
+    last_length = 0;
+    last_reset_at = -1;
+    last_release_at = -1;
 
     // Hold every input quiet with both resets asserted
     core_rst_n = 1'b0;
@@ -344,8 +361,8 @@ module utila_ulc_tb;
                 value_i = value_i >>> shift;
                 value_q = value_q >>> shift;
               end else begin
-                value_i = sample_state[16] ? 16'sh7FFF : 16'sh8000;
-                value_q = sample_state[0] ? 16'sh7FFF : 16'sh8000;
+                value_i = corner(sample_state[17:16]);
+                value_q = corner(sample_state[1:0]);
               end
               smp_data[32*port +: 32] = {value_i, value_q};
             end
@@ -388,6 +405,11 @@ module utila_ulc_tb;
           $display("FIGURE active_end_ns %0d", int'($realtime));
         end
       end
+      EV_CORE_RESET_AFTER_LAST: begin
+        last_armed = 1'b1;
+        last_offset = int'(arg[15:0]);
+        last_length = int'(arg[31:16]);
+      end
       EV_END: begin
         end_requested = 1'b1;
         end_cycle = core_cycle;
@@ -403,9 +425,9 @@ module utila_ulc_tb;
       apply_event(event_table[index]);
       index++;
     end
+    // Change core-side inputs at the falling edge, which no fh_clk edge ever meets
     forever begin
-      @(posedge core_clk);
-      #(CORE_DRIVE_DELAY);
+      @(negedge core_clk);
       smp_valid = 1'b0;
       smp_first = 1'b0;
 
@@ -431,6 +453,17 @@ module utila_ulc_tb;
         trigger_active = 1'b0;
         fh_rst_n = 1'b1;
         $display("cycle %0d: fh_rst_n 1", core_cycle);
+      end
+
+      // Core reset timed from the last word of a packet
+      if (core_cycle == last_reset_at) begin
+        core_rst_n = 1'b0;
+        last_release_at = core_cycle + last_length;
+        $display("cycle %0d: core_rst_n 0, %0d cycles after fhi_last", core_cycle, last_offset);
+      end
+      if (core_cycle == last_release_at) begin
+        core_rst_n = 1'b1;
+        $display("cycle %0d: core_rst_n 1", core_cycle);
       end
 
       while (index <= event_count && int'(event_table[index][59:32]) == core_cycle) begin
@@ -513,6 +546,10 @@ module utila_ulc_tb;
         end
         fhi_words_taken = index + 1;
         fhi_words_left = count - index - 1;
+        if (last && last_armed) begin
+          last_armed = 1'b0;
+          last_reset_at = core_cycle + last_offset;
+        end
         if (last && deadline != 0) begin
           if (deadline - core_cycle < worst_slack) begin
             worst_slack = deadline - core_cycle;

@@ -25,7 +25,7 @@ FH_CYCLES = 2.56
 
 # Planning margins in core cycles
 RESET_CYCLES = 60
-PACKET_OVERHEAD = 90
+PACKET_OVERHEAD = 40
 SHORT_OVERHEAD = 20
 DEADLINE_SLACK = 200
 EFFECT_MARGIN = 400
@@ -41,6 +41,7 @@ EV_FHO_READY = 0x4
 EV_FH_RESET_ON_HOLD = 0x5
 EV_CHECK = 0x6
 EV_MARK = 0x7
+EV_CORE_RESET_AFTER_LAST = 0x8
 EV_END = 0xF
 
 # Sample data modes
@@ -181,6 +182,9 @@ def prng_body(seed, count, shift):
 
 # Samples
 
+CORNERS = (-32768, 32767, 0, 20000)
+
+
 def sample_data(rng, mode, shift, explicit):
     if mode == "zero":
         return [0] * 32
@@ -193,8 +197,8 @@ def sample_data(rng, mode, shift, explicit):
             i = sext(r >> 16, 16) >> shift
             q = sext(r, 16) >> shift
         else:
-            i = 32767 if (r >> 16) & 1 else -32768
-            q = 32767 if r & 1 else -32768
+            i = CORNERS[(r >> 16) & 3]
+            q = CORNERS[r & 3]
         data.append(((i & 0xFFFF) << 16) | (q & 0xFFFF))
     return data
 
@@ -293,6 +297,11 @@ class Scenario:
         self.event(cycle + length, EV_CORE_RESET, 1)
         self.resets.append((cycle, "core", length))
 
+    def core_reset_after_last(self, not_before, planned_last, offset, length):
+        """Reset the core side offset cycles after the next fhi_last at or after not_before."""
+        self.event(not_before, EV_CORE_RESET_AFTER_LAST, offset | (length << 16))
+        self.resets.append((planned_last + offset, "core", length))
+
     def fh_reset(self, cycle, length):
         self.event(cycle, EV_FH_RESET, 0)
         self.event(cycle + length, EV_FH_RESET, 1)
@@ -360,23 +369,27 @@ class Scenario:
                 weight_points.append(cycle)
         return weight_points, everything
 
-    def schedule(self):
-        weight_points, everything = self.relevant()
-        reset_ends = {}
-        for cycle, kind, length in self.resets:
-            reset_ends[cycle] = cycle + length
+    def plan(self):
+        """Plan each packet's start, end and deadline, one after another on fhi."""
+        reset_ends = [cycle + length for cycle, _, length in self.resets]
         previous_end = RESET_CYCLES
-        for index, item in enumerate(self.packets):
+        for item in self.packets:
             item.start = max(item.not_before, previous_end)
             duration = packet_cycles(item)
             if item.cut:
-                release = min((end for start, end in reset_ends.items() if end > item.start), default=item.start)
+                release = min((end for end in reset_ends if end > item.start), default=item.start)
                 item.end = release + duration
                 item.deadline = 0
             else:
                 item.end = item.start + duration
                 item.deadline = item.end + DEADLINE_SLACK
             previous_end = item.end
+        return previous_end
+
+    def schedule(self):
+        weight_points, everything = self.relevant()
+        self.plan()
+        for index, item in enumerate(self.packets):
             if item.sensitivity == "none" or item.cut:
                 continue
             low = item.not_before
@@ -543,17 +556,9 @@ def joint_start(sc):
     return RESET_CYCLES + 40
 
 
-def packet_train_end(sc):
-    """Planned end of the packets scheduled so far."""
-    end = RESET_CYCLES
-    for item in sc.packets:
-        end = max(item.not_before, end) + packet_cycles(item)
-    return end
-
-
 def ready_for_symbol(sc):
     """First cycle at which a symbol may start after the packets so far."""
-    return packet_train_end(sc) + DEADLINE_SLACK + EFFECT_MARGIN + 8
+    return sc.plan() + DEADLINE_SLACK + EFFECT_MARGIN + 8
 
 
 def prb_shift(k):
@@ -577,16 +582,17 @@ def workload():
         seeds[port] = sc.weight(port, cycle, shift=1 + port % 3).prng[0]
     start = ready_for_symbol(sc)
 
-    # Symbols 13 and 0 back to back; even ports get new weights, odd ports read theirs for a second symbol
+    # Send symbols 13 and 0 back to back, with new weights for the even ports only.
+    # The odd ports read the same buffer in both symbols.
     sc.mark(start, MARK_ACTIVE_START)
     for port in range(0, 32, 2):
         sc.weight(port, start + 100, shift=1 + (port + 1) % 3)
     decision = start + DECISION_K * RE_GAP
 
-    # Repeat the packet of port 31 across the decision, so that one burst meets the reads of the last group.
-    # Partition 7 takes no slope steps, so every copy equals the active packet and either outcome gives the same weights.
+    # Repeat the packet of port 30 across the decision, so that one burst meets the reads of the last group.
+    # Partition 7 takes no slope steps, so every copy equals the active packet and both outcomes give the same weights.
     for _ in range(3):
-        sc.weight(31, decision - 700, shift=1 + 31 % 3, seed=seeds[31], sensitivity="none")
+        sc.weight(30, decision - 700, shift=1 + 30 % 3, seed=seeds[30], sensitivity="none")
     following = sc.symbol(start, 13, SUBCARRIERS, shift=prb_shift)
     finish = sc.symbol(following, 0, SUBCARRIERS, shift=prb_shift)
     sc.mark(finish + 200, MARK_ACTIVE_END)
@@ -609,25 +615,25 @@ def slot():
                   "slot boundary with trained slopes, full-scale anchors and samples, late and repeated packets")
     cycle = joint_start(sc)
 
-    # Settle loop gains so that a constant ramp sets the slope to its step
+    # Set loop gains so that a constant ramp sets the slope to its step
     for c in range(8):
         sc.write(part(c, LOOP_GAIN), 0 if c < 6 else c - 5, cycle)
         sc.write(part(c, TRACK_LAYER), (c + 1) % 4, cycle)
     sc.write(part(7, MAG_THRESHOLD), 0x0020, cycle)
 
-    # Ramps of every port, one step per port across the whole circle
+    # Train every port on a ramp, with steps spread around the whole circle
     steps = [((port * 128 + 64 * (port % 2) + 3 * port + 5) % 4096) for port in range(32)]
     steps[31] = 2047
     steps[30] = 2048
     phases = [0, 1024, 2048, 3072]
-    early = list(range(0, 32, 2))
+    early = list(range(0, 32, 4))
     for port in early:
         sc.weight(port, cycle, anchors=ramp_anchors(20000, steps[port], phases))
     for port in early:
         sc.read(part(port // 4, SLOPE0 + port % 4), cycle)
     start = ready_for_symbol(sc)
 
-    # Symbol 13 runs three REs long; the rest of the ramps and the new weights arrive during it
+    # Run symbol 13 three REs long while the other ramps and the new weights arrive
     late = [port for port in range(32) if port not in early]
     for port in late:
         sc.weight(port, start + 100, anchors=ramp_anchors(20000, steps[port], phases))
@@ -643,13 +649,13 @@ def slot():
     decision = start + DECISION_K * RE_GAP
     after = sc.symbol(start, 13, SUBCARRIERS + 3, mode=mode13, shift=prb_shift)
 
-    # Packets that arrive after the deciding RE wait for the next slot; their ports hold active weights
+    # Send packets after the deciding RE, which wait for the next slot behind active weights
     for port in (4, 5, 6, 7):
         sc.weight(port, decision + 16, shift=1, sensitivity="none")
 
-    # Symbol 1 follows instead of symbol 0, with full-scale samples in every fourth PRB
+    # Follow with symbol 1 instead of 0, with full-scale samples in every fourth PRB
     mode1 = lambda k: "corner" if (k // 12) % 4 == 1 else "prng"
-    finish = sc.symbol(after + 40, 1, 800, mode=mode1, shift=lambda k: 3 + (k // 12) % 3)
+    finish = sc.symbol(after + 40, 1, 504, mode=mode1, shift=lambda k: 3 + (k // 12) % 3)
 
     quiet = finish + COUNTER_QUIET + 100
     for c in range(8):
@@ -664,25 +670,31 @@ def anchor():
     sc = Scenario("anchor", 0xA0C40048,
                   "weight bursts at every phase of the anchor grid while the samples read the weights")
     cycle = joint_start(sc)
-    active = [4 * c + c % 4 for c in range(8)]
-    fresh = [4 * c + (c + 2) % 4 for c in range(8)]
+    active = [0, 1, 2, 3] + [4 * c + c % 4 for c in range(1, 8)]
+    fresh = [4 * c + (c + 2) % 4 for c in range(1, 8)]
     for port in active:
         sc.weight(port, cycle, shift=2)
     start = ready_for_symbol(sc)
 
-    # Step each packet 15 cycles further along the 384-cycle anchor grid
-    count = 1400
+    # Step each packet 15 cycles further along the 384-cycle anchor grid.
+    # The ports of partition 0 take most bursts, each at phases 60 cycles apart.
+    count = 1650
     period = 48 * RE_GAP + 15
     targets = []
-    for index in range(26):
-        targets.append(fresh[index // 3] if index % 3 == 2 and index // 3 < 8 else active[index % 8])
+    turn = 0
+    for index in range(32):
+        if index % 4 == 3 and index // 4 < len(fresh):
+            targets.append(fresh[index // 4])
+        else:
+            targets.append(active[turn % 4])
+            turn += 1
     for index, port in enumerate(targets):
         sc.weight(port, start + 120 + index * period, shift=1 + index % 3)
     finish = sc.symbol(start, 5, count, shift=prb_shift)
 
-    # A fresh port takes its first packet at the next symbol
+    # Read again every anchor that the bursts met, while the fresh ports use their first packets
     second = max(finish, ready_for_symbol(sc))
-    finish = sc.symbol(second, 6, 600, shift=prb_shift)
+    finish = sc.symbol(second, 6, count + 2 * 48, shift=prb_shift)
     quiet = finish + COUNTER_QUIET + 100
     for c in range(8):
         sc.read(part(c, BUF_STATE), quiet, "counter")
@@ -698,7 +710,7 @@ def reset_core():
     for port in (0, 9, 18, 27):
         sc.weight(port, cycle, shift=2)
     start = ready_for_symbol(sc)
-    sc.symbol(start, 3, 900, shift=prb_shift)
+    sc.symbol(start, 3, 320, shift=prb_shift)
 
     # Reset the core side 150 cycles into a weight packet, 90 cycles after a PRB has ended
     reset_at = start + (12 * 5 + 11) * RE_GAP + 90
@@ -708,14 +720,14 @@ def reset_core():
     sc.core_reset(reset_at, 60)
     release = reset_at + 60
 
-    # Registers read their reset values after the cut packet
+    # Read the reset values behind the cut packet
     for address in (SCRATCH, CNT_PKT_WEIGHT, ID, part(0, BUF_STATE), part(0, LOOP_GAIN)):
         sc.read(address, release)
     sc.write(SCRATCH, 0xCAFE0001, release)
     sc.read(SCRATCH, release)
     for port in (1, 14, 23, 31):
         sc.weight(port, release, shift=2)
-    second = max(start + 900 * RE_GAP + 40, ready_for_symbol(sc))
+    second = max(start + 320 * RE_GAP + 40, ready_for_symbol(sc))
     sc.symbol(second, 4, 240, shift=prb_shift)
 
     # Reset the core side while a record is held half sent on fho
@@ -734,6 +746,18 @@ def reset_core():
     quiet = finish + COUNTER_QUIET + 100
     for address in (CNT_PKT_WEIGHT, CNT_PKT_BAD, CNT_PKT_UNKNOWN, SCRATCH, part(2, BUF_STATE)):
         sc.read(address, quiet, "counter")
+
+    # Reset the core side at steps across the end of a burst into partition 0; nothing of the packet may survive
+    cycle = quiet + 400
+    for index, offset in enumerate(range(64, 94, 3)):
+        port = index % 4
+        planned_last = cycle + math.ceil(WEIGHT_WORDS * FH_CYCLES) + 4
+        sc.core_reset_after_last(cycle, planned_last, offset, 60)
+        sc.weight(port, cycle, shift=2, cut=True)
+        after = planned_last + offset + 100
+        sc.read(part(port // 4, BUF_STATE), after)
+        sc.read(CNT_PKT_WEIGHT, after)
+        cycle = after + 100
     return sc
 
 
@@ -755,7 +779,7 @@ def reset_fh():
     sc.fh_reset(reset_at, 400)
     release = reset_at + 400
 
-    # Registers keep their values through a fronthaul reset
+    # Read registers that keep their values through a fronthaul reset
     for address in (SCRATCH, CNT_PKT_WEIGHT, part(4, BUF_STATE)):
         sc.read(address, release)
     sc.weight(21, release, shift=2)
@@ -778,7 +802,7 @@ def packets():
     cycle = joint_start(sc)
     sc.fho_ready(cycle, READY_RANDOM, 11)
 
-    # Registers of the top
+    # Access the top registers
     sc.read(ID, cycle)
     sc.read(LANES_REG, cycle)
     sc.read(SCRATCH, cycle)
@@ -794,7 +818,7 @@ def packets():
         sc.write(address, 0x0000FFFF, cycle)
         sc.read(address, cycle)
 
-    # Registers of every partition
+    # Access the registers of every partition
     for c in range(8):
         sc.write(part(c, LOOP_GAIN), 0xFFFF, cycle)
         sc.write(part(c, TRACK_LAYER), 0x1236 + c, cycle)
@@ -807,11 +831,11 @@ def packets():
         sc.write(part(c, TRACK_LAYER), 0, cycle)
         sc.write(part(c, MAG_THRESHOLD), 0x100, cycle)
 
-    # Unknown types
+    # Send unknown types
     for kind, length in ((0x0, 1), (0x4, 1), (0x7, 5), (0xF, 139), (0x5, 2)):
         sc.packet([(kind << 60) | (length << 8)] + [0x1111 * n for n in range(1, length)], cycle)
 
-    # Bad lengths and header bits
+    # Send bad lengths and header bits
     sc.prng_packet(weight_header(5), cycle, 2, count=WEIGHT_WORDS - 1)
     sc.prng_packet(weight_header(5), cycle, 2, count=WEIGHT_WORDS + 1)
     sc.packet([weight_header(5)], cycle)
@@ -824,7 +848,7 @@ def packets():
     sc.packet([read_word(SCRATCH), read_word(SCRATCH)], cycle)
     sc.read(SCRATCH, cycle)
 
-    # One good weight packet, and a write right behind another that must not reach it
+    # Send good weight packets, one of them followed by a write that must not reach it
     sc.weight(5, cycle, shift=2, gap=1)
     sc.weight(6, cycle, anchors=ramp_anchors(16000, 300, [0, 512, 1024, 1536]))
     sc.write(part(1, LOOP_GAIN), 0, cycle)
@@ -851,7 +875,7 @@ def packets():
     start = ready_for_symbol(sc)
     finish = sc.symbol(start, 7, 480, shift=prb_shift)
 
-    # A weight packet for a port outside the ones used is still counted
+    # Count one more weight packet after the samples
     sc.prng_packet(weight_header(31), finish + 100, 3)
     quiet = finish + COUNTER_QUIET + 100
     for address in (CNT_PKT_WEIGHT, CNT_PKT_BAD, CNT_PKT_UNKNOWN):
@@ -863,15 +887,15 @@ def symbols():
     sc = Scenario("symbols", 0x5B0151ED,
                   "early smp_valid, short symbols and REs ahead of the first smp_first")
     cycle = joint_start(sc)
-    for port in range(0, 32, 2):
+    for port in range(32):
         sc.weight(port, cycle, shift=2)
     start = ready_for_symbol(sc)
 
-    # REs ahead of the first smp_first are dropped and not counted
+    # Send REs ahead of the first smp_first, which are dropped and not counted
     for index in range(3):
         sc.re(start - 40 + index * RE_GAP, False, 0)
 
-    # Early pulses at every spacing below the minimum
+    # Send early pulses at every spacing below the minimum
     cycle = start
     sc.re(cycle, True, 0)
     for k in range(1, 60):
@@ -890,7 +914,7 @@ def symbols():
         sc.re(cycle, False, 0)
         cycle += RE_GAP
 
-    # Short symbols, one inside a PRB and one at a PRB boundary
+    # Cut symbols short, once inside a PRB and once at a PRB boundary
     cycle = sc.symbol(cycle, 1, 245, shift=prb_shift)
     cycle = sc.symbol(cycle, 2, 240, shift=3)
     cycle = sc.symbol(cycle + 20, 3, 130, gap=RE_GAP + 3, shift=4)
@@ -922,7 +946,7 @@ def backpressure():
     sc.read(ID, hold + 400)
     sc.fho_ready(release, READY_HIGH)
 
-    # Random back-pressure that the FIFO can absorb
+    # Apply random back-pressure that the FIFO can absorb
     sc.fho_ready(start + 400 * RE_GAP, READY_RANDOM, 13)
     sc.fho_ready(start + 600 * RE_GAP, READY_HIGH)
     quiet = finish + COUNTER_QUIET + 100

@@ -50,9 +50,6 @@ check model python3 -m pytest -q -p no:cacheprovider tests/model
 # Latency from samples to the rounded layer value
 check latency bash tests/latency/run_latency.sh
 
-# The floorplan checker must reject a bad input
-check floorplan_check_self bash tests/flow/test_check_floorplan.sh
-
 # Sign-off function checks at both levels
 for level in ulc_part utila_ulc; do
   check "signoff_${level}_function" signoff run "signoff/${level}.toml" --only lock,design,bench,mutants \
@@ -73,8 +70,8 @@ status=$?
 tail -n 5 "$log_dir/flow_part.log" | sed 's/^/    /'
 judge flow_part "$status"
 
-# Placed design against the floorplan and scan targets
-check floorplan_part openroad -no_init -exit -threads "$threads" tests/flow/check_floorplan.tcl
+# Placed design against the floorplan and scan targets, and the checker against wrong inputs
+check floorplan_part bash tests/flow/test_check_floorplan.sh ulc_part
 
 # Early sign-off: the partition's placed database and the top's netlist
 check signoff_ulc_part_early signoff run signoff/ulc_part.toml --early build/ulc_part/place.odb \

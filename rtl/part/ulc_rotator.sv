@@ -20,11 +20,10 @@ module ulc_rotator #(
 
   localparam int WIDTH = 21;
 
-  // One value turns three iterations a stage in 5 cycles. Several values share
-  // the directions, whose fanout then needs the 8-cycle pipeline: directions
-  // registered a stage ahead and two iterations a stage.
+  // One value turns three iterations a stage in 5 cycles. Several values take
+  // one iteration a stage in 15 cycles, which keeps their adders small.
   localparam bit LONG = VALUES > 1;
-  localparam int LATENCY = LONG ? 8 : 5;
+  localparam int LATENCY = LONG ? 15 : 5;
 
   // Pairs of equal directions among three, as ulc_cordic_triple takes them
   function automatic logic [2:0] same_of(input logic [2:0] direction);
@@ -36,11 +35,11 @@ module ulc_rotator #(
 
   assign start_angle = {in_angle[10], in_angle[10:0], 4'b0000};
 
-  // Result of the last iteration, one cycle before the output
-  logic [WIDTH-1:0] x_last [VALUES];
-  logic [WIDTH-1:0] y_last [VALUES];
-
   if (!LONG) begin : g_short
+    // Result of the last iteration, one cycle before the output
+    logic [WIDTH-1:0] x_last [VALUES];
+    logic [WIDTH-1:0] y_last [VALUES];
+
     // Directions of iterations 0 to 5, decided from the angle alone
     logic [2:0]  unused_direction_0;
     logic [2:0]  later_direction;
@@ -209,182 +208,223 @@ module ulc_rotator #(
         y_last[value] <= y_next;
       end
     end
-  end else begin : g_long
-    // Stage 1: register the values with the angle and the residual angle after iteration 2
-    logic [2:0]           unused_direction_0;
-    logic [15:0]          angle_after_first;
-    logic [11:0]          angle_in_1;
-    logic [15:0]          angle_1;
-    logic [32*VALUES-1:0] data_1;
 
-    ulc_cordic_directions #(
-      .FIRST (0),
-      .COUNT (3)
-    ) u_first_directions (
-      .angle      (start_angle),
-      .direction  (unused_direction_0),
-      .angle_next (angle_after_first)
-    );
+    // Last stage: gain, rounding and clamp
+    for (genvar value = 0; value < VALUES; value++) begin : g_scale
+      logic [15:0] i_next;
+      logic [15:0] q_next;
+      logic        i_saturated;
+      logic        q_saturated;
 
-    always_ff @(posedge clk) begin
-      angle_in_1 <= in_angle;
-      angle_1 <= angle_after_first;
-      data_1 <= in_data;
-    end
+      ulc_rotator_scale #(
+        .GAIN     (GAIN),
+        .SATURATE (SATURATE),
+        .WIDTH    (WIDTH)
+      ) u_scale_i (
+        .in_value      (x_last[value]),
+        .out_value     (i_next),
+        .out_saturated (i_saturated)
+      );
 
-    // Stage 2: half turn and iterations 0 to 2
-    logic [1:0]       direction_next_2;
-    logic [1:0]       direction_2;
-    logic             same_2;
-    logic [15:0]      angle_next_2;
-    logic [15:0]      angle_2;
-    logic [WIDTH-1:0] x_2 [VALUES];
-    logic [WIDTH-1:0] y_2 [VALUES];
-
-    ulc_cordic_directions #(
-      .FIRST (3),
-      .COUNT (2)
-    ) u_directions_2 (
-      .angle      (angle_1),
-      .direction  (direction_next_2),
-      .angle_next (angle_next_2)
-    );
-
-    for (genvar value = 0; value < VALUES; value++) begin : g_stage_2
-      logic [WIDTH-1:0] x_next;
-      logic [WIDTH-1:0] y_next;
-
-      ulc_cordic_first #(
-        .WIDTH (WIDTH)
-      ) u_first (
-        .in_i      (data_1[32*value+16 +: 16]),
-        .in_q      (data_1[32*value +: 16]),
-        .in_angle  (angle_in_1),
-        .out_x     (x_next),
-        .out_y     (y_next)
+      ulc_rotator_scale #(
+        .GAIN     (GAIN),
+        .SATURATE (SATURATE),
+        .WIDTH    (WIDTH)
+      ) u_scale_q (
+        .in_value      (y_last[value]),
+        .out_value     (q_next),
+        .out_saturated (q_saturated)
       );
 
       always_ff @(posedge clk) begin
-        x_2[value] <= x_next;
-        y_2[value] <= y_next;
+        out_data[32*value +: 32] <= {i_next, q_next};
+        out_saturated[2*value +: 2] <= {i_saturated, q_saturated};
+      end
+    end
+  end else begin : g_long
+    // One iteration a stage, each an add or subtract rippling through the
+    // value, with the direction registered a stage ahead from the shared angle
+    localparam int FULL = 20;
+
+    // Stage 1: half turn, decided from the angle alone
+    logic flip;
+
+    assign flip = in_angle[11] ^ in_angle[10];
+
+    // Directions of every iteration, each decided a stage ahead from the angle
+    // left after the iteration before
+    logic        up_next [12];
+    logic [15:0] angle_next [12];
+    logic [15:0] angle [11];
+
+    for (genvar iteration = 0; iteration < 12; iteration++) begin : g_direction
+      if (iteration == 0) begin : g_first
+        ulc_cordic_directions #(
+          .FIRST (0),
+          .COUNT (1)
+        ) u_direction (
+          .angle      (start_angle),
+          .direction  (up_next[iteration]),
+          .angle_next (angle_next[iteration])
+        );
+      end else begin : g_later
+        ulc_cordic_directions #(
+          .FIRST (iteration),
+          .COUNT (1)
+        ) u_direction (
+          .angle      (angle[iteration-1]),
+          .direction  (up_next[iteration]),
+          .angle_next (angle_next[iteration])
+        );
+      end
+
+      if (iteration < 11) begin : g_angle
+        always_ff @(posedge clk) begin
+          angle[iteration] <= angle_next[iteration];
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      direction_2 <= direction_next_2;
-      same_2 <= direction_next_2[0] ~^ direction_next_2[1];
-      angle_2 <= angle_next_2;
-    end
+    for (genvar value = 0; value < VALUES; value++) begin : g_value
+      // Turn by half a turn, in units of 4
+      logic [16:0] x_half;
+      logic [16:0] y_half;
 
-    // Stages 3 to 6: iterations 3 and 4, 5 and 6, 7 and 8, 9 and 10
-    logic [1:0]       direction_pair [5];
-    logic             same_pair [5];
-    logic [15:0]      angle_pair [5];
-    logic [WIDTH-1:0] x_pair [5][VALUES];
-    logic [WIDTH-1:0] y_pair [5][VALUES];
+      always_ff @(posedge clk) begin
+        x_half <= (17'($signed(in_data[32*value+16 +: 16])) ^ {17{flip}}) + 17'(flip);
+        y_half <= (17'($signed(in_data[32*value +: 16])) ^ {17{flip}}) + 17'(flip);
+      end
 
-    assign direction_pair[0] = direction_2;
-    assign same_pair[0] = same_2;
-    assign angle_pair[0] = angle_2;
-    assign x_pair[0] = x_2;
-    assign y_pair[0] = y_2;
+      // Iteration 0, exact in units of 4
+      logic [17:0] x_next_0;
+      logic [17:0] y_next_0;
+      logic [17:0] x_0;
+      logic [17:0] y_0;
 
-    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-      localparam int SHIFT = 3 + 2 * pair;
-      localparam int NEXT_COUNT = (pair == 3) ? 1 : 2;
-
-      logic [NEXT_COUNT-1:0] direction_next;
-      logic [15:0]           angle_next;
-
-      ulc_cordic_directions #(
-        .FIRST (SHIFT + 2),
-        .COUNT (NEXT_COUNT)
-      ) u_directions (
-        .angle      (angle_pair[pair]),
-        .direction  (direction_next),
-        .angle_next (angle_next)
+      ulc_add_sub #(
+        .WIDTH (18)
+      ) u_x_0 (
+        .clk           (clk),
+        .a             (18'($signed(x_half))),
+        .b             (18'($signed(y_half))),
+        .subtract_next (up_next[0]),
+        .sum           (x_next_0)
       );
 
-      for (genvar value = 0; value < VALUES; value++) begin : g_value
-        logic [WIDTH-1:0] x_next;
-        logic [WIDTH-1:0] y_next;
+      ulc_add_sub #(
+        .WIDTH (18)
+      ) u_y_0 (
+        .clk           (clk),
+        .a             (18'($signed(y_half))),
+        .b             (18'($signed(x_half))),
+        .subtract_next (~up_next[0]),
+        .sum           (y_next_0)
+      );
 
-        ulc_cordic_pair #(
-          .SHIFT (SHIFT),
-          .WIDTH (WIDTH)
-        ) u_pair (
-          .in_x      (x_pair[pair][value]),
-          .in_y      (y_pair[pair][value]),
-          .direction (direction_pair[pair]),
-          .same      (same_pair[pair]),
-          .out_x     (x_next),
-          .out_y     (y_next)
+      always_ff @(posedge clk) begin
+        x_0 <= x_next_0;
+        y_0 <= y_next_0;
+      end
+
+      // Iteration 1, exact in units of 2
+      logic [18:0] x_next_1;
+      logic [18:0] y_next_1;
+      logic [18:0] x_1;
+      logic [18:0] y_1;
+
+      ulc_add_sub #(
+        .WIDTH (19)
+      ) u_x_1 (
+        .clk           (clk),
+        .a             ({x_0, 1'b0}),
+        .b             (19'($signed(y_0))),
+        .subtract_next (up_next[1]),
+        .sum           (x_next_1)
+      );
+
+      ulc_add_sub #(
+        .WIDTH (19)
+      ) u_y_1 (
+        .clk           (clk),
+        .a             ({y_0, 1'b0}),
+        .b             (19'($signed(x_0))),
+        .subtract_next (~up_next[1]),
+        .sum           (y_next_1)
+      );
+
+      always_ff @(posedge clk) begin
+        x_1 <= x_next_1;
+        y_1 <= y_next_1;
+      end
+
+      // Iterations 2 to 11. Twenty bits hold every value, since the gain
+      // keeps the magnitude below 4 * 32768 * 1.42 * 1.65.
+      logic [FULL-1:0] x_step [11];
+      logic [FULL-1:0] y_step [11];
+
+      assign x_step[0] = {x_1, 1'b0};
+      assign y_step[0] = {y_1, 1'b0};
+
+      for (genvar iteration = 2; iteration < 12; iteration++) begin : g_iteration
+        logic [FULL-1:0] x_next;
+        logic [FULL-1:0] y_next;
+
+        ulc_add_sub #(
+          .WIDTH (FULL)
+        ) u_x (
+          .clk           (clk),
+          .a             (x_step[iteration-2]),
+          .b             (FULL'($signed(y_step[iteration-2]) >>> iteration)),
+          .subtract_next (up_next[iteration]),
+          .sum           (x_next)
+        );
+
+        ulc_add_sub #(
+          .WIDTH (FULL)
+        ) u_y (
+          .clk           (clk),
+          .a             (y_step[iteration-2]),
+          .b             (FULL'($signed(x_step[iteration-2]) >>> iteration)),
+          .subtract_next (~up_next[iteration]),
+          .sum           (y_next)
         );
 
         always_ff @(posedge clk) begin
-          x_pair[pair+1][value] <= x_next;
-          y_pair[pair+1][value] <= y_next;
+          x_step[iteration-1] <= x_next;
+          y_step[iteration-1] <= y_next;
         end
       end
 
-      always_ff @(posedge clk) begin
-        direction_pair[pair+1] <= 2'(direction_next);
-        same_pair[pair+1] <= direction_next[0] ~^ direction_next[NEXT_COUNT-1];
-        angle_pair[pair+1] <= angle_next;
-      end
-    end
+      // Gain, rounding and clamp in two stages
+      logic [15:0] i_value;
+      logic [15:0] q_value;
+      logic        i_saturated;
+      logic        q_saturated;
 
-    // Stage 7: iteration 11
-    for (genvar value = 0; value < VALUES; value++) begin : g_stage_7
-      logic             up;
-      logic [WIDTH-1:0] x_11;
-      logic [WIDTH-1:0] y_11;
-      logic [WIDTH-1:0] x_turned;
-      logic [WIDTH-1:0] y_turned;
+      ulc_rotator_gain #(
+        .GAIN     (GAIN),
+        .SATURATE (SATURATE),
+        .WIDTH    (FULL)
+      ) u_gain_i (
+        .clk           (clk),
+        .in_value      (x_step[10]),
+        .out_value     (i_value),
+        .out_saturated (i_saturated)
+      );
 
-      assign up = direction_pair[4][0];
-      assign x_11 = x_pair[4][value];
-      assign y_11 = y_pair[4][value];
-      assign x_turned = up ? ~WIDTH'($signed(y_11) >>> 11) : WIDTH'($signed(y_11) >>> 11);
-      assign y_turned = up ? WIDTH'($signed(x_11) >>> 11) : ~WIDTH'($signed(x_11) >>> 11);
+      ulc_rotator_gain #(
+        .GAIN     (GAIN),
+        .SATURATE (SATURATE),
+        .WIDTH    (FULL)
+      ) u_gain_q (
+        .clk           (clk),
+        .in_value      (y_step[10]),
+        .out_value     (q_value),
+        .out_saturated (q_saturated)
+      );
 
-      always_ff @(posedge clk) begin
-        x_last[value] <= WIDTH'(({x_11, up} + {x_turned, up}) >> 1);
-        y_last[value] <= WIDTH'(({y_11, ~up} + {y_turned, ~up}) >> 1);
-      end
-    end
-  end
-
-  // Last stage: gain, rounding and clamp
-  for (genvar value = 0; value < VALUES; value++) begin : g_scale
-    logic [15:0] i_next;
-    logic [15:0] q_next;
-    logic        i_saturated;
-    logic        q_saturated;
-
-    ulc_rotator_scale #(
-      .GAIN     (GAIN),
-      .SATURATE (SATURATE),
-      .WIDTH    (WIDTH)
-    ) u_scale_i (
-      .in_value      (x_last[value]),
-      .out_value     (i_next),
-      .out_saturated (i_saturated)
-    );
-
-    ulc_rotator_scale #(
-      .GAIN     (GAIN),
-      .SATURATE (SATURATE),
-      .WIDTH    (WIDTH)
-    ) u_scale_q (
-      .in_value      (y_last[value]),
-      .out_value     (q_next),
-      .out_saturated (q_saturated)
-    );
-
-    always_ff @(posedge clk) begin
-      out_data[32*value +: 32] <= {i_next, q_next};
-      out_saturated[2*value +: 2] <= {i_saturated, q_saturated};
+      assign out_data[32*value +: 32] = {i_value, q_value};
+      assign out_saturated[2*value +: 2] = {i_saturated, q_saturated};
     end
   end
 

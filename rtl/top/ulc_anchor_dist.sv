@@ -13,6 +13,7 @@ module ulc_anchor_dist
   input  logic         weight_done,
   input  logic [4:0]   weight_port,
   output logic         store_idle,
+  output logic         store_settled,
   output logic         weight_accepted,
   output logic [7:0]   anc_valid,
   output logic         anc_first,
@@ -33,6 +34,7 @@ module ulc_anchor_dist
   logic [4:0]   target_port;
   logic         burst_active;
   logic         burst_start;
+  logic [6:0]   settle_count;
 
   // Assemble anchors from word pairs
   always_ff @(posedge clk) begin
@@ -62,17 +64,20 @@ module ulc_anchor_dist
 
   assign anc_data = store[0];
 
-  // Burst a stored packet at once. The next packet is read only after the burst, and its 138 anchor
-  // words take at least 138 cycles, so bursts are always more than 32 cycles apart.
+  // Burst a stored packet at once. A register access waits 64 cycles after the burst, until the partition
+  // has written the last anchor, so that it finds this packet complete. A later weight packet needs no
+  // wait, because its 138 anchor words take longer than that to arrive.
   assign burst_start     = pending && !burst_active && fh_reset_in_core_n;
   assign weight_accepted = burst_start;
   assign store_idle      = !pending && !burst_active;
+  assign store_settled   = settle_count == '0;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       pending      <= 1'b0;
       target_port  <= '0;
       burst_active <= 1'b0;
+      settle_count <= '0;
       anc_valid    <= '0;
       anc_first    <= 1'b0;
       anc_last     <= 1'b0;
@@ -101,6 +106,12 @@ module ulc_anchor_dist
           burst_active <= 1'b0;
           anc_valid    <= '0;
         end
+      end
+
+      if (burst_active && anc_last) begin
+        settle_count <= 7'd64;
+      end else if (settle_count != '0) begin
+        settle_count <= settle_count - 7'd1;
       end
     end
   end

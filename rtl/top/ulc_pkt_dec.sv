@@ -11,6 +11,7 @@ module ulc_pkt_dec
   input  logic [63:0] word_data,
   output logic        word_ready,
   input  logic        store_idle,
+  input  logic        store_settled,
   output logic        anchor_word_valid,
   output logic        anchor_word_second,
   output logic [63:0] anchor_word_data,
@@ -58,7 +59,7 @@ module ulc_pkt_dec
   assign abort = !core_reset_n || !fh_reset_in_core_n;
 
   // Start a packet only after the previous one has taken effect
-  assign word_ready = !abort && (state != HEADER || (store_idle && register_idle));
+  assign word_ready = !abort && (state != HEADER || (store_idle && register_idle && (header_type == TYPE_WEIGHT || store_settled)));
   assign accept     = word_valid && word_ready;
   assign at_header  = accept && state == HEADER;
   assign in_weight  = accept && state == WEIGHT;

@@ -72,6 +72,7 @@ module utila_ulc (
   logic [63:0]  word_data;
   logic         word_ready;
   logic         store_idle;
+  logic         store_settled;
   logic         anchor_word_valid;
   logic         anchor_word_second;
   logic [63:0]  anchor_word_data;
@@ -463,6 +464,7 @@ module utila_ulc (
     .word_data          (word_data),
     .word_ready         (word_ready),
     .store_idle         (store_idle),
+    .store_settled      (store_settled),
     .anchor_word_valid  (anchor_word_valid),
     .anchor_word_second (anchor_word_second),
     .anchor_word_data   (anchor_word_data),
@@ -488,6 +490,7 @@ module utila_ulc (
     .weight_done        (weight_done),
     .weight_port        (weight_port),
     .store_idle         (store_idle),
+    .store_settled      (store_settled),
     .weight_accepted    (weight_accepted),
     .anc_valid          (anc_valid),
     .anc_first          (anc_first),

@@ -251,6 +251,7 @@ def track(outdir, seed):
 UNITS = {
     "rotator_sample": lambda outdir: rotator(outdir, "rotator_sample", 1, 19898, True, 1),
     "rotator_anchor": lambda outdir: rotator(outdir, "rotator_anchor", 4, 9949, False, 2),
+    "rotator_clamp": lambda outdir: rotator(outdir, "rotator_clamp", 4, 19898, True, 7),
     "vector": lambda outdir: vector(outdir, 5),
     "track": lambda outdir: track(outdir, 6),
     "interp": lambda outdir: interp(outdir, 3),

@@ -19,6 +19,12 @@ rotator=("${common[@]}"
   "$rtl/part/ulc_cordic_triple.sv"
   "$rtl/part/ulc_cordic_pair.sv"
   "$rtl/part/ulc_rotator_scale.sv"
+  "$rtl/part/ulc_full_add.sv"
+  "$rtl/part/ulc_add_pair.sv"
+  "$rtl/part/ulc_ripple_chain.sv"
+  "$rtl/part/ulc_ripple_add.sv"
+  "$rtl/part/ulc_add_sub.sv"
+  "$rtl/part/ulc_rotator_gain.sv"
   "$rtl/part/ulc_rotator.sv")
 vector=("${common[@]}"
   "$rtl/part/ulc_cordic_vector_step.sv"
@@ -61,6 +67,7 @@ lint() {
 }
 lint rotator_sample ulc_rotator "${rotator[@]}"
 lint rotator_anchor ulc_rotator -GVALUES=4 -GGAIN=9949 -GSATURATE=0 "${rotator[@]}"
+lint rotator_clamp ulc_rotator -GVALUES=4 "${rotator[@]}"
 lint slope_track ulc_slope_track "${tracker[@]}"
 lint interp ulc_interp "${interp[@]}"
 lint mac_lane ulc_mac_lane "${mac[@]}"
@@ -97,7 +104,8 @@ simulate() {
   note "$name" $?
 }
 simulate rotator_sample tb_ulc_rotator rotator_sample "${rotator[@]}"
-simulate rotator_anchor tb_ulc_rotator rotator_anchor -GVALUES=4 -GGAIN=9949 -GSATURATE=0 -GLATENCY=8 "${rotator[@]}"
+simulate rotator_anchor tb_ulc_rotator rotator_anchor -GVALUES=4 -GGAIN=9949 -GSATURATE=0 -GLATENCY=15 "${rotator[@]}"
+simulate rotator_clamp tb_ulc_rotator rotator_clamp -GVALUES=4 -GLATENCY=15 "${rotator[@]}"
 simulate cordic_vector tb_ulc_cordic_vector vector "${vector[@]}"
 simulate slope_update tb_ulc_slope_update "" "$rtl/part/ulc_carry_save_pkg.sv" "$rtl/part/ulc_slope_update.sv"
 simulate slope_track tb_ulc_slope_track track "${tracker[@]}"

@@ -8,10 +8,10 @@ Each folder holds one run of the top-level testbench (`tb/utila_ulc_tb.sv`), whi
 
 | Run | Content |
 |---|---|
-| `workload` | weights for all 32 ports, then symbols 13 and 0 at the minimum spacing, with a new packet for every port before the slot boundary |
+| `workload` | weights for all 32 ports, then symbols 13 and 0 at the minimum spacing, with new packets for the odd ports before the slot boundary and repeated packets across the deciding RE |
 | `slot` | trained slopes across the circle, full-scale anchors and samples, a repeated packet, packets after the deciding RE, a long symbol 13, and symbol 1 after the boundary |
-| `anchor` | weight bursts at 15-cycle steps across the 384-cycle anchor grid while the samples read the weights |
-| `reset_core` | core reset alone in the middle of a weight packet and of a held output record |
+| `anchor` | weight bursts at 15-cycle steps across the 384-cycle anchor grid while the samples read the weights, then a second symbol that reads those anchors again |
+| `reset_core` | core reset alone in the middle of a weight packet and of a held output record, then at 5-cycle steps across the end of a weight burst |
 | `reset_fh` | fronthaul reset alone in the middle of a weight packet and of a held output record |
 | `packets` | unknown, truncated and malformed packets, every register, counters read and cleared |
 | `symbols` | REs ahead of the first `smp_first`, early `smp_valid` at every spacing below the minimum, short symbols |
@@ -30,9 +30,10 @@ Each folder holds one run of the top-level testbench (`tb/utila_ulc_tb.sv`), whi
 | 5 | fronthaul reset once a record is held | reset length in core cycles |
 | 6 | scenario check | 1 a weight packet is in progress on `fhi`, 2 a record is held half sent |
 | 7 | window mark | 1 start, 2 end of the sustained workload |
+| 8 | core reset timed from the next `fhi_last` | bits 15 to 0 delay in core cycles, bits 31 to 16 reset length |
 | 15 | end of stimulus | |
 
-Pseudo-random data comes from a 32-bit xorshift generator (shifts 13, 17, 5) seeded from `events.hex`. An RE draws one value per port, port 0 first, and takes I from the upper and Q from the lower 16 bits, each shifted right arithmetically. Corner data takes I = 32767 when bit 16 of the value is set and −32768 otherwise, and Q likewise from bit 0.
+Pseudo-random data comes from a 32-bit xorshift generator (shifts 13, 17, 5) seeded from `events.hex`. An RE draws one value per port, port 0 first, and takes I from the upper and Q from the lower 16 bits, each shifted right arithmetically. Corner data takes I from bits 17 and 16 of the value and Q from bits 1 and 0, where 0 selects −32768, 1 selects 32767, 2 selects 0 and 3 selects 20000.
 
 `fhi.hex` holds the input packets as 80-bit entries. A control entry (bits 79 to 76 = 1) gives the body mode in bits 75 to 72, the word count in bits 71 to 56, the idle `fh_clk` cycles between words in bits 55 to 52, the earliest header cycle in bits 51 to 28 and the cycle by which `fhi_last` must be transferred in bits 27 to 0 (0 for none). Word entries (2) carry `fhi_last` in bit 64 and the word in bits 63 to 0. In mode 1 only the header is listed, followed by a seed entry (3) with the seed in bits 35 to 4 and a shift in bits 3 to 0. The testbench then draws each further word from two generator values (upper word first), with every 16-bit field shifted right arithmetically.
 
