@@ -22,6 +22,42 @@ lef = "build/ulc_part/ulc_part.lef"
 gds = "build/ulc_part/final.gds"
 lib = { slow = "build/ulc_part/ulc_part_slow.lib", typical = "build/ulc_part/ulc_part_typical.lib", fast = "build/ulc_part/ulc_part_fast.lib" }
 
+# Port budgets beyond the specification's: scan ports in both modes, and the functional ports in shift
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fhi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.280]
+output_ns = [0.0, 1.280]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fho_*"
+modes = ["shift"]
+input_ns = [0.0, 1.280]
+output_ns = [0.0, 1.280]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
