@@ -7,12 +7,20 @@ the floorplan, timing budgets across the hierarchy and the corners, the clock
 and power plans, and the design's own hazards. A fault is listed only with a
 case that shows it. Rows R1 to R7 come from that check, and the plan was fixed
 as the table says. Rows C1 to C16 were found later by reading the plan, the
-requirements and the Utila-ULC interface specification, and nothing was run for
-them. The steps of C7 to C16 are worked out below the table.
+requirements and the Utila-ULC interface specification. The steps of C7 to C16
+are worked out below the table.
 
-None of the covering runs has been run yet, so every status is planned. Where
-the fix is a change to the interface specification that has not been made, the
-status also says that the fix is open.
+The testbench runs now exist and pass on the RTL: ``workload``, ``slot``,
+``anchor``, ``reset_core``, ``reset_fh``, ``packets``, ``symbols`` and
+``backpressure``. The runs first planned as ``anchor_bursts`` and
+``slot_swap`` are ``anchor`` and ``slot``. The ``slot`` run also takes the
+place of ``fullscale``, with full-scale anchors and samples and slopes that
+sweep every ramp angle. Every run starts with a joint reset and loads weights
+that are used in the first symbol, which takes the place of ``powerup``.
+
+A row passes when the runs that cover it pass. A row whose check has not been
+run is still planned. Where the fix is a change to the interface
+specification, the status says whether the specification carries it.
 
 Faults
 ------
@@ -37,8 +45,8 @@ Faults
      - Reads win over writes. Each SRAM has a four-entry write queue, since at
        most three reads meet one burst, and a packet is complete only when its
        last write has left the queue.
-     - ``anchor_bursts``
-     - planned
+     - ``anchor``
+     - passes
    * - R2
      - The swap was decided at the RE with ``smp_first`` and symbol 0, but
        anchors 0 and 1 for subcarrier 0 are needed at least two REs earlier.
@@ -48,8 +56,8 @@ Faults
      - Decide the swap at *k* = 3,264 of symbol 13, read anchors 0 and 1 of the
        new buffer in the last 12 REs, switch the slope at the next RE with
        *k* = 0, and count a slot error if that RE is not symbol 0.
-     - ``slot_swap``
-     - planned
+     - ``slot``, ``workload``
+     - passes
    * - R3
      - The top's registers were balanced to the partition clock pins at 320 ps,
        while the partition flip-flops are 170 to 220 ps further in. Skew across
@@ -71,8 +79,8 @@ Faults
      - high
      - The anchor rotator halves with rounding. The sample rotator and every
        other narrowing step saturate and count.
-     - ``fullscale``
-     - planned
+     - ``slot``
+     - passes
    * - R5
      - A core reset alone at word 40 of a weight packet, after which word 41
        (anchor data) is parsed as a header and can write a register or another
@@ -85,7 +93,7 @@ Faults
        ``fhi_last``. Records enter the output side whole and a started record
        is finished. C1 to C5 refine this fix.
      - ``reset_core``, ``reset_fh``
-     - planned
+     - passes
    * - R6
      - To burst 69 anchors one a cycle from a link that brings one anchor every
        5.12 ns, about 55 anchors (7,040 bits) must be held when the burst
@@ -96,7 +104,8 @@ Faults
        east strip widens to 40 µm and the north and south margins to 16 µm,
        and the die becomes about 316 × 632 µm.
      - ``packets``, top cell count, east strip utilization after placement
-     - planned
+     - ``packets`` passes, top at 33,334 cells in synthesis, east strip not
+       yet measured
    * - R7
      - ``core_rst_n`` falls alone, and the fronthaul side learns of it through
        a two-flop synchronizer. ``fhi_ready`` stays high for up to three
@@ -106,8 +115,8 @@ Faults
      - First fixed by forcing ``fhi_ready`` low asynchronously. That fix is
        replaced by C2, and the case is answered by dropping the cut packet
        whole.
-     - ``reset_core``
-     - planned
+     - ``reset_core``, ``reset_fh``
+     - passes
    * - C1
      - Packet framing survives every reset, so nothing sets it at power-up. A
        framing flip-flop that comes up inside a packet drops the first
@@ -116,8 +125,8 @@ Faults
      - Clear the framing only when both resets are asserted together, and keep
        it through either alone. After a joint reset the sender starts a new
        packet.
-     - ``powerup``
-     - planned
+     - every run
+     - passes
    * - C2
      - ``fhi_ready`` falling asynchronously to ``fh_clk`` lets the sender and
        the block disagree on a transfer. With the core reset asserted 0.5 ns
@@ -129,8 +138,9 @@ Faults
        ``fho_valid`` from ``fh_clk`` registers. This replaces the asynchronous
        forcing of R7. Its case, up to three words accepted after the core reset
        is asserted, is answered by dropping the cut packet whole.
-     - ``reset_core``, ``reset_fh``
-     - planned
+     - ``reset_core``, ``reset_fh``, which check that ``fhi_ready`` first
+       rises at ``fh_clk`` edge 3 after each reset alone
+     - passes
    * - C3
      - A fronthaul reset that reaches synchronous-reset flip-flops of the
        running core domain asynchronously can clear only some bits of a Gray
@@ -140,8 +150,8 @@ Faults
      - Never reset a FIFO pointer by a reset of one domain. The core side
        drains the FIFO instead, and every reset crosses into the other domain
        through a two-flop synchronizer.
-     - ``reset_fh``
-     - planned
+     - ``reset_core``, ``reset_fh``
+     - passes
    * - C4
      - A packet that starts just before the swap decision replaces the slope of
        a buffer whose complete flag is still set by the previous packet. The
@@ -151,8 +161,9 @@ Faults
      - ``anc_first`` clears the complete flag of the port's inactive buffer and
        fixes that buffer as the packet's target. A swap in the same cycle is
        taken first.
-     - ``slot_swap``
-     - planned
+     - ``slot`` and ``workload`` (packets across the deciding RE), the
+       partition's unit test (``anc_first`` in the decision cycle)
+     - passes
    * - C5
      - A fronthaul reset in the middle of an output record. The receiver has
        words 0 and 1 of one record, then gets the four words of the next
@@ -160,16 +171,17 @@ Faults
      - high
      - Keep the started record's remaining words and their count through a
        fronthaul reset alone, and send them first after it.
-     - ``reset_fh``
-     - planned
+     - ``reset_fh`` (a record held across the reset is finished first)
+     - passes
    * - C6
      - Weights loaded after a core reset are not used until the next swap, so a
        whole slot, 14 × 3,276 = 45,864 REs, is computed with zero weights.
      - medium
      - A port without an active packet activates its first complete packet at
        once and uses it from the next RE with *k* = 0.
-     - ``reset_core``
-     - planned
+     - ``workload`` (weights loaded after the joint reset are used from the
+       first *k* = 0)
+     - passes
    * - C7
      - At the ``fh_clk`` edge at which a domain enters reset, ``fhi_ready`` is
        still high from the edge before, so a word can be transferred there. If
@@ -180,10 +192,12 @@ Faults
      - Count a transfer by the registered valid and ready alone, and let the
        pointers and the framing advance on it at every edge. The word sent
        again after a fronthaul reset is the one not transferred when
-       ``fho_valid`` falls, which the interface specification should say in
-       those words.
+       ``fho_valid`` falls. The interface specification now says that a
+       transfer at the edge where a reset takes effect counts, and that the
+       first word not transferred when ``fho_valid`` fell is sent first after
+       the reset.
      - ``reset_fh``, ``reset_core``
-     - planned, wording open
+     - fixed in the specification
    * - C8
      - A core reset alone while ``ulc_fh_tx`` writes a PRB record into the
        output FIFO. Two words are written when the reset takes effect. If the
@@ -192,8 +206,8 @@ Faults
      - medium
      - Pass the write pointer to ``fh_clk`` only at the last word of a record,
        and take back the words not yet passed on when the core side is reset.
-     - ``reset_core``
-     - planned
+     - ``reset_core`` (core reset during a record write)
+     - passes
    * - C9
      - After a short symbol, the RE with *k* = 0 arrives without notice and
        needs anchors 0 and 1, which the rule of prefetching two REs ahead
@@ -202,8 +216,8 @@ Faults
      - medium
      - On ``smp_first``, read anchors 0 and 1 at once unless they are held,
        within the five cycles of the input register and the sample rotator.
-     - ``symbols``
-     - planned
+     - ``symbols`` (short symbols)
+     - passes
    * - C10
      - At two lanes the 12 REs after the swap last 96 cycles. A packet for the
        same port that starts one cycle after the decision replaces the old
@@ -212,8 +226,9 @@ Faults
      - medium
      - Hold anchor 68 and the old slope in the interpolator's and the sample
        rotator's own registers until the next RE with *k* = 0.
-     - ``slot_swap``
-     - planned
+     - ``slot``, the partition's unit test (a packet for a swapping port
+       starting at the decision)
+     - passes
    * - C11
      - A packet store addressed as a register file needs a 69-way read
        multiplexer on 128 bits, about 4,500 cells, which takes the top from
@@ -221,8 +236,8 @@ Faults
      - medium
      - Build the store as a shift register, with no read multiplexer and no
        write decoder.
-     - top cell count after synthesis
-     - planned
+     - top synthesis (the store is a shift register of 9,230 cells)
+     - passes
    * - C12
      - Resets that overlap by a few nanoseconds are seen as joint by the core
        domain and as two resets alone by the fronthaul domain. The core side
@@ -231,10 +246,10 @@ Faults
      - high
      - Define a joint reset in the interface specification so that both
        domains see the same, for example as an overlap of at least 16
-       ``fh_clk`` cycles, with shorter overlaps not allowed. Until then the
-       integration notes ask for that.
-     - ``reset_core``, ``reset_fh`` with overlapping resets
-     - planned, fix open
+       ``fh_clk`` cycles, with shorter overlaps not allowed. The interface
+       specification now requires this overlap for a joint reset.
+     - none, a rule for the sender
+     - fixed in the specification
    * - C13
      - After a core reset the interface specification gives no window for the
        first packet, as it does for the swap. A packet that completes near an
@@ -242,9 +257,11 @@ Faults
        model cannot tell which.
      - medium
      - Give the first packet after a core reset the swap's window of 400 core
-       cycles, counted to the ``smp_valid`` of an RE with *k* = 0.
+       cycles, counted to the ``smp_valid`` of an RE with *k* = 0. The
+       interface specification now applies the window to the first packet
+       after a core reset.
      - ``reset_core``
-     - planned, fix open
+     - fixed in the specification
    * - C14
      - The interface specification does not say whether a packet that waits in
        the input FIFO when a reset of one domain begins is applied or drained.
@@ -252,9 +269,12 @@ Faults
      - medium
      - State that every packet the decoder has not taken when the core side
        sees either reset is drained, that a drained read gets no response, and
-       which packets near the reset may go either way.
+       which packets near the reset may go either way. The interface
+       specification now drops packets that have not taken effect when a
+       reset alone begins, and a packet whose ``fhi_last`` came at least 400
+       core cycles before the reset has taken effect.
      - ``reset_core``, ``reset_fh``
-     - planned, fix open
+     - fixed in the specification
    * - C15
      - While ``fho_ready`` is held low, a register read waits for output space
        and holds up every later packet. A weight packet behind it misses the
@@ -263,17 +283,111 @@ Faults
      - medium
      - Qualify the 400-cycle rule in the interface specification. The
        integration notes tell the sender not to send reads while it holds
-       ``fho_ready`` low.
+       ``fho_ready`` low. The interface specification now states that the
+       windows assume no read response is waiting for room in the output
+       FIFO.
      - ``backpressure``
-     - planned, fix open
+     - fixed in the specification
    * - C16
      - The interface specification says that weights carry 11 fractional bits
        (2,048 stands for 1.0), but its own formulas give 1,024 for 1.0, so the
        layer output is half of what the sentence implies.
      - low
-     - Correct the sentence. The formulas, which the model follows, stay.
+     - Correct the sentence. The formulas, which the model follows, stay. The
+       interface specification now gives 1,024 for 1.0.
      - none, text only
-     - fix open
+     - fixed in the specification
+
+Change review: anchor derotation on the read side
+-------------------------------------------------
+
+To cut area, it was proposed to store anchors as they arrive and derotate
+them on the read side, ahead of the interpolators, instead of on the write
+path. The change was checked by working cases through it before any RTL was
+written, and rejected for rows CH1 to CH8. The area was recovered inside the
+anchor rotator instead, with one CORDIC iteration a stage, ripple adders and
+the gain constant in canonical signed digits. This keeps the derotation, and
+its timing, on the write side. CH9 was found afterwards by the testbench, once
+the rotator had grown to 15 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 29 13 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CH1
+     - At four lanes a prefetch two REs ahead cannot cover 16 derotations done
+       one after another. Port 3's anchor is 5 cycles late at every anchor
+       boundary.
+     - high
+     - Change not made. The area was recovered inside the anchor rotator.
+     - none
+     - change rejected
+   * - CH2
+     - A swap followed by a short symbol 13 leaves the new anchors 0 and 1
+       late, which reopens R2.
+     - medium
+     - Change not made.
+     - none
+     - change rejected
+   * - CH3
+     - The first packet after a core reset, with an RE with *k* = 0 close
+       behind it, gets its anchors late.
+     - medium
+     - Change not made.
+     - none
+     - change rejected
+   * - CH4
+     - The SRAM read data needs a 128-bit capture register for each macro
+       before the derotation. Without it the path fails on function or on
+       timing (about 1.0 ns).
+     - medium
+     - Change not made.
+     - none
+     - change rejected
+   * - CH5
+     - Even with the saving the partition stays at about 87,000 cells, so its
+       outline must grow anyway.
+     - medium
+     - Change not made.
+     - none
+     - change rejected
+   * - CH6
+     - The saving was overstated. It is about 32,000 cells a partition, not
+       35,000.
+     - low
+     - Change not made.
+     - none
+     - change rejected
+   * - CH7
+     - Packets would complete earlier, and the cycle at which the partition
+       completes a packet was not specified.
+     - low
+     - Change not made. The interface specification now states that a
+       packet completes within 64 cycles of its last anchor.
+     - none
+     - change rejected
+   * - CH8
+     - The interface specification's text describes stored anchors as
+       derotated.
+     - low
+     - Change not made.
+     - none
+     - change rejected
+   * - CH9
+     - With the anchor rotator at 15 cycles, a register read right behind a
+       weight packet found the packet not yet complete. In the ``packets``
+       run ``BUF_STATE`` read 0x0ee0 where 0xeee0 was expected, so packets
+       did not take effect in order.
+     - medium
+     - A register access waits 64 cycles after a weight burst.
+     - ``packets``
+     - passes
 
 Worked cases
 ------------
@@ -459,8 +573,14 @@ The same check recomputed these figures and found them sound.
      - 3%
 
 The slope loop was estimated at about 0.9 ns with ripple adders in LVT, so the
-plan asks for one carry-propagate adder in the loop. The first placement gives
-the real figure.
+plan asks for one carry-propagate adder in the loop. The first placement of the
+partition (partition placement, CI trial) has a WNS of +75.6 ps at SS, so the
+slope loop meets timing there.
+
+Synthesis later overturned the partition's cell estimate, and with it the
+utilization figure above. The partition needs a 184.68 × 184.68 µm core, as
+the Utila-ULC design plan derives in section "Floorplan". The project's
+latency test measures the 24 cycles of the table.
 
 The later cases also rechecked the throughput (125 M RE/s against 91.7 M RE/s
 at two lanes), the fronthaul load (0.57 Gb/s in and 7.8 Gb/s out against

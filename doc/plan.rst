@@ -159,8 +159,9 @@ updates the port's slope in a first-order loop. A step is taken only when both
 anchors' magnitudes exceed ``MAG_THRESHOLD``. The anchor rotator removes the
 ramp *n* · *s* from anchor *n*, where *s* is the port's slope latched when the
 packet began, and halves the value with rounding so that a rotated full-scale
-anchor fits 16 bits. The result is written to the port's inactive buffer, and
-*s* is kept with that buffer.
+anchor fits 16 bits. The rotator does one CORDIC iteration a stage with
+ripple adders and takes 15 cycles. The result is written to the port's
+inactive buffer, and *s* is kept with that buffer.
 
 The slope loop, ``slope + ((step - slope) >>> G)`` on 12-bit angles, must
 close in one cycle because the anchors arrive one a cycle. It is the tightest
@@ -267,6 +268,11 @@ compressor, about 5,400 µm² of cells (3,200 µm² of it the packet store) in
 40 × 316 = 12,640 µm², which is 43%. The first outline follows from the
 partition size derived under Budgets. The final outline is set at RTL freeze.
 
+The sizes above assume a 136 µm partition, which the measured area has
+replaced (see Partition below). The floorplan script keeps the margins, the
+12 µm channels and the 40 µm east strip and derives the die from the partition
+size, so the die grows with it.
+
 Partition
 ~~~~~~~~~
 
@@ -283,6 +289,13 @@ The band of about 52 µm between the macros and the pin edge holds the sample
 scheduler, both rotators, the interpolators, the lanes and the partial-sum
 output. All 394 signal pins, the clock pin included, are on the pin edge on M5,
 with the clock pin at its middle. The edge has 2,833 M5 tracks.
+
+With the measured area the outline becomes 184.68 × 184.68 µm at 54%
+utilization. The floorplan script sizes the square core from the synthesized
+netlist, here 11,588 µm² of cells and 594 µm² for the scan swap, with 5% added
+for buffers, plus the 5,618 µm² of the macros (partition placement, CI trial).
+The macros and logic columns are arranged as above. The die, column and track
+figures of this plan that assume 136 µm are superseded by that placed run.
 
 Sample bus and center channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,9 +420,9 @@ other record.
 Note that the two domains must agree on whether a reset was joint. When the
 resets overlap by a few nanoseconds, the core domain can see both while the
 fronthaul domain sees only one at a time, and the two sides of a FIFO then
-disagree on its pointers. Keep resets either overlapped for at least 16
-``fh_clk`` cycles or apart. The Utila-ULC design review lists this case as
-open.
+disagree on its pointers. The interface specification therefore requires
+the resets to overlap by at least 16 ``fh_clk`` cycles, which makes a joint
+reset, or not to overlap at all.
 
 After a core reset no port holds an active packet. A port without one
 activates its first complete packet at once and uses it from the next RE with
@@ -440,6 +453,14 @@ worst case at two lanes                        24
 =============================================  ===========
 
 At four lanes the wait is 0 to 3 cycles and the worst case is 20.
+
+The project's latency test (``tests/latency``) measures 24 cycles at two lanes
+from ``smp_valid`` to the last rounded layer value. The partition takes 18 of
+them, through its input register, the sample rotator (5 cycles), the
+interpolator (3), the join of the two lanes, the MAC lane (2) and the
+partial-sum register. The top takes the other 6, in the two sample stages and
+then the column adder, the links of the chain and the rounding. Four lanes
+were not measured.
 
 Throughput
 ~~~~~~~~~~
@@ -477,7 +498,9 @@ from that figure and the macros.
      - about 18,400 µm²
 
 The first outline is therefore 136 × 136 = 18,496 µm², where the estimate
-gives 53.6% utilization. The first placed partition gives the real figure.
+gives 53.6% utilization. Synthesis gave about three times the estimated
+cells (see Lane count), and the placed partition has a 184.68 × 184.68 µm core
+(see Floorplan).
 
 Top area
 ~~~~~~~~
@@ -489,6 +512,12 @@ about 24,900 cells, and the block about 8 × 26,000 + 24,900 = 232,900. The
 top's cell ceiling is 28,000, which leaves about 3,100 cells. A random-access
 packet store would add a 69-way read multiplexer on 128 bits, about 4,500
 cells, and exceed the ceiling, which is why the store is a shift register.
+
+The top, with the partitions as black boxes, synthesized to 33,334 cells in
+6,444 µm² (27,247 without buffers and inverters, 17,258 flip-flops and 82 clock
+gates), against the estimate of 24,900. The packet store is 9,230 cells and the
+output FIFO 7,875. Note that the full count is above the ceiling of 28,000,
+while the count without buffers and inverters is below it.
 
 Fronthaul load
 ~~~~~~~~~~~~~~
@@ -562,20 +591,62 @@ Lane count
 ----------
 
 ``LANES`` in the package ``ulc_pkg`` sets the number of MAC lanes in a
-partition. It is 2 in this release, and 4 is the other accepted value. The
-requirements accept 2 to 4, but three lanes would not divide the four layers
-evenly. The first synthesis runs the partition at both values and keeps the
-one whose cell count comes nearer 26,000.
+partition. The requirements accept 2 to 4, but three lanes would not divide
+the four layers, so 2 and 4 are the accepted values. The value that brings the
+partition nearest the requirements' estimate of 26,000 cells is used.
 
-=======  ==========  ==========================================
-LANES    RE cycles   Partition cells after the first synthesis
-=======  ==========  ==========================================
-2        8           pending the first synthesis
-4        4           pending the first synthesis
-=======  ==========  ==========================================
+The first synthesis of the partition (synthesis 2026-12-20, partition), at two
+lanes, gave three and a half times that estimate. Most of the excess was in the
+anchor rotator, which turns four layer values a cycle, and in the sample
+rotator. The arithmetic units were then rebuilt for timing, and the anchor
+rotator for area, with one CORDIC iteration a stage and ripple adders, which
+takes it from 8 cycles to 15 (synthesis after the anchor-rotator change).
 
-The measured cell counts and the value of ``LANES`` chosen from them are
-pending the first synthesis of the partition.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition at two lanes
+     - First synthesis
+     - After the anchor-rotator change
+   * - cells
+     - 92,383
+     - 78,504
+   * - cells without buffers and inverters
+     - 81,257
+     - 64,210
+   * - logic cells
+     - not reported
+     - 54,412
+   * - flip-flops
+     - not reported
+     - 9,606
+   * - clock gates
+     - not reported
+     - 62
+   * - anchor rotator
+     - 36,354
+     - not reported
+   * - sample rotator
+     - 10,008
+     - not reported
+   * - area
+     - 13,032 µm²
+     - 10,427 µm²
+
+Each lane adds one interpolator (2,021 cells) and one MAC lane (5,516 cells).
+Four lanes were not synthesized, and their count below is computed from these
+per-unit counts.
+
+=======  ==========  ==============================================
+LANES    RE cycles   Partition cells
+=======  ==========  ==============================================
+2        8           78,504, synthesized
+4        4           about 93,600, computed
+=======  ==========  ==============================================
+
+Two lanes come nearest 26,000, so ``LANES`` is 2 in this release. Both values
+are far above the estimate, which is why the partition outline had to grow.
 
 Flow
 ----
@@ -606,6 +677,39 @@ saves a database. The partition is run first. Its abstract and one Liberty view
 for each corner, each written in its own session from an SDC without
 ``set_driving_cell``, feed the top.
 
+First placement
+~~~~~~~~~~~~~~~
+
+The partition was placed at two lanes with the 184.68 µm core (partition
+placement, CI trial). Slack is at SS with placement parasitics, 5% OCV and
+30 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Result
+     - Target
+   * - core
+     - 184.68 × 184.68 µm
+     -
+   * - utilization after placement
+     - 52%
+     - 54% at floorplan
+   * - WNS
+     - +75.6 ps
+     - +80 ps (placement margin)
+   * - TNS
+     - 0
+     - 0
+   * - SLVT cells
+     - 207 of 93,458 (0.2%)
+     - at most 35%
+
+The WNS is 4.4 ps short of the placement margin, so the partition does not yet
+meet it.
+
 Verification
 ------------
 
@@ -633,13 +737,12 @@ are these.
      - fronthaul reset alone in a weight packet and an output record, and an
        access in the first cycle after it ends. Checks the finished record and
        that no word is lost or sent twice
-   * - ``anchor_bursts``
+   * - ``anchor``
      - bursts aligned with anchor boundaries, so that reads meet writes
-   * - ``slot_swap``
-     - new packets for every port across slot boundaries, ``anc_first`` in the
-       decision cycle and bursts right after it
-   * - ``fullscale``
-     - full-scale samples and anchors over all ramp angles, saturation counts
+   * - ``slot``
+     - new packets for every port across slot boundaries, bursts right after
+       the decision, full-scale samples and anchors, and slopes that sweep
+       every ramp angle, with saturation counts
    * - ``packets``
      - every packet type and fault, register writes and reads, packet order
    * - ``symbols``
@@ -647,8 +750,10 @@ are these.
        ``smp_first``
    * - ``backpressure``
      - ``fho_ready`` held low, full output FIFO, dropped records, read responses
-   * - ``powerup``
-     - joint reset from an unknown state, then the first configuration packet
+
+Every run starts with a joint reset and loads weights that are used in the
+first symbol, so every run also checks power-up. The partition's unit test
+also puts ``anc_first`` in the same cycle as the swap decision.
 
 Mutants are run from the first landing whose testbench passes, and coverage from
 RTL freeze. The ``signoff`` command covers the testbench on RTL and netlists,
@@ -659,11 +764,11 @@ after reset, flat timing across the hierarchy (insertion delay and skew to
 every flip-flop and macro at SS and FF), and every target that the command does
 not measure.
 
-Changes made by the interface specification
--------------------------------------------
+Changes from the first plan
+---------------------------
 
-The interface specification changed the first plan in the points below, and
-this plan follows it.
+The first plan changed in the points below. Most came with the interface
+specification, and the last two with the first synthesis and testbench runs.
 
 * Reset assertion is synchronized in each domain as well as release, and
   ``fhi_ready`` and ``fho_valid`` are ``fh_clk`` registers instead of falling
@@ -691,3 +796,8 @@ this plan follows it.
 * The sample rotator's ramp is an accumulator of *s*/48 with 16 fractional
   bits, restarted at every RE with *k* = 0, instead of a product *s* · *k* / 48.
 * ``LANES`` takes the values 2 and 4.
+* The anchor rotator keeps its place on the write path but takes 15 cycles,
+  with one CORDIC iteration a stage, to save area.
+* A register access waits 64 cycles after a weight burst, so that it finds the
+  packet complete. The partition completes a packet within 64 cycles of its
+  last anchor (Utila-ULC interface specification, section "Partition ports").
