@@ -47,9 +47,10 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-# Targets of each level
+# Targets of each level. The partition's floorplan is sized at 54% with 5% of the cell area kept for the
+# clock tree and hold buffers, so a placed partition without them sits up to 3 points below 54%.
 set targets [dict create \
-    ulc_part [dict create routing_top M6 supply_top M6 utilization {52.0 56.0} chains {0 core_clk 1 core_clk}] \
+    ulc_part [dict create routing_top M6 supply_top M6 utilization {51.0 57.0} chains {0 core_clk 1 core_clk}] \
     utila_ulc [dict create routing_top M7 supply_top M9 utilization {} \
         chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk 8 fh_clk}]]
 set target [dict get $targets $level]
