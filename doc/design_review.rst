@@ -574,11 +574,11 @@ The same check recomputed these figures and found them sound.
 
 The slope loop was estimated at about 0.9 ns with ripple adders in LVT, so the
 plan asks for one carry-propagate adder in the loop. The first placement of the
-partition (partition placement, CI trial) has a WNS of +75.6 ps at SS, so the
-slope loop meets timing there.
+partition (run 8 of the run table) has a WNS of +73.9 ps at SS, so the slope
+loop meets timing there.
 
 Synthesis later overturned the partition's cell estimate, and with it the
-utilization figure above. The partition needs a 184.68 × 184.68 µm core, as
+utilization figure above. The partition needs a 179.01 × 179.01 µm core, as
 the Utila-ULC design plan derives in section "Floorplan". The project's
 latency test measures the 24 cycles of the table.
 

@@ -290,10 +290,10 @@ scheduler, both rotators, the interpolators, the lanes and the partial-sum
 output. All 394 signal pins, the clock pin included, are on the pin edge on M5,
 with the clock pin at its middle. The edge has 2,833 M5 tracks.
 
-With the measured area the outline becomes 184.68 × 184.68 µm at 54%
+With the measured area the outline becomes 179.01 × 179.01 µm at 54%
 utilization. The floorplan script sizes the square core from the synthesized
-netlist, here 11,588 µm² of cells and 594 µm² for the scan swap, with 5% added
-for buffers, plus the 5,618 µm² of the macros (partition placement, CI trial).
+netlist, here 10,427 µm² of cells and 700 µm² for the scan swap, with 5% added
+for buffers, plus the 5,618 µm² of the macros (run 8 of the run table).
 The macros and logic columns are arranged as above. The die, column and track
 figures of this plan that assume 136 µm are superseded by that placed run.
 
@@ -499,7 +499,7 @@ from that figure and the macros.
 
 The first outline is therefore 136 × 136 = 18,496 µm², where the estimate
 gives 53.6% utilization. Synthesis gave about three times the estimated
-cells (see Lane count), and the placed partition has a 184.68 × 184.68 µm core
+cells (see Lane count), and the placed partition has a 179.01 × 179.01 µm core
 (see Floorplan).
 
 Top area
@@ -680,8 +680,8 @@ for each corner, each written in its own session from an SDC without
 First placement
 ~~~~~~~~~~~~~~~
 
-The partition was placed at two lanes with the 184.68 µm core (partition
-placement, CI trial). Slack is at SS with placement parasitics, 5% OCV and
+The partition was placed at two lanes with the 179.01 µm core (run 8 of the
+run table). Slack is at SS with placement parasitics, 5% OCV and
 30 ps of setup uncertainty.
 
 .. list-table::
@@ -692,22 +692,22 @@ placement, CI trial). Slack is at SS with placement parasitics, 5% OCV and
      - Result
      - Target
    * - core
-     - 184.68 × 184.68 µm
+     - 179.01 × 179.01 µm
      -
    * - utilization after placement
      - 52%
      - 54% at floorplan
    * - WNS
-     - +75.6 ps
+     - +73.9 ps
      - +80 ps (placement margin)
    * - TNS
      - 0
      - 0
    * - SLVT cells
-     - 207 of 93,458 (0.2%)
+     - 141 of 80,303 (0.2%)
      - at most 35%
 
-The WNS is 4.4 ps short of the placement margin, so the partition does not yet
+The WNS is 6.1 ps short of the placement margin, so the partition does not yet
 meet it.
 
 Verification
