@@ -133,7 +133,9 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),place,pdn)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,place)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),route,cts)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),final,route)))
-$(eval $(call stage_rule,ulc_part,abstract,final))
+# The abstract comes from the placed partition until the partition is routed, so that the top can be
+# floorplanned and placed early
+$(eval $(call stage_rule,ulc_part,abstract,place))
 
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)) $(level) clean-$(level))
 
