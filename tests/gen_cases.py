@@ -4,12 +4,14 @@
 import argparse
 import math
 import os
+import random
 import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.append(ROOT)
 
+from model.ulc_arith import ATAN  # noqa: E402
 from model.ulc_model import UlcModel  # noqa: E402
 
 LANES = 2
@@ -178,6 +180,57 @@ def prng_body(seed, count, shift):
         lower = rng.next()
         words.append(shift_fields((upper << 32) | lower, shift))
     return words
+
+
+def vector_detail(i, q):
+    """Vectoring as in the specification, with z before the last iteration and that iteration's direction."""
+    x = 4 * i
+    y = 4 * q
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, -32768
+    before = None
+    up = None
+    for shift, step in enumerate(ATAN):
+        if shift == len(ATAN) - 1:
+            before = z
+            up = y >= 0
+        if y >= 0:
+            x, y, z = x + (y >> shift), y - (x >> shift), z + step
+        else:
+            x, y, z = x - (y >> shift), y + (x >> shift), z - step
+        z = sext(z, 16)
+    return before, up, ((z + 8) >> 4) & 0xFFF, x >> 3
+
+
+def find_anchor(rng, amplitude, accept):
+    """Draw (I, Q) near amplitude until accept(z before the last iteration, its direction, magnitude) holds."""
+    for _ in range(200000):
+        phase = 2.0 * math.pi * rng.random()
+        scale = amplitude * (1.0 + 0.02 * (rng.random() - 0.5))
+        i = int(round(scale * math.cos(phase)))
+        q = int(round(scale * math.sin(phase)))
+        before, up, _, magnitude = vector_detail(i, q)
+        if accept(before, up, magnitude):
+            return i, q
+    raise ValueError("no anchor meets the tracker edge")
+
+
+def tracker_anchors(rng, layer, threshold, at_threshold):
+    """Ramp anchors whose last tracker step lies at a rounding or magnitude-threshold edge on one layer.
+
+    Anchors 67 and 68 sit next to a rounding step with the last iteration turning down. The rounding sum is
+    always odd there, because z before the last iteration is even. At the threshold, anchor 68 is not taken.
+    """
+    anchors = ramp_anchors(12000, [97 + 211 * layer for layer in range(4)], [0, 900, 1800, 2700])
+    big = 9000
+    if at_threshold:
+        anchors[67][layer] = find_anchor(rng, big, lambda z, up, m: m > threshold)
+        anchors[68][layer] = find_anchor(rng, threshold * 1.2145, lambda z, up, m: m == threshold)
+    else:
+        anchors[67][layer] = find_anchor(rng, big, lambda z, up, m: not up and (z + 3) % 16 == 15)
+        anchors[68][layer] = find_anchor(rng, big, lambda z, up, m: not up and (z + 3) % 16 == 1)
+    return anchors
 
 
 # Samples
@@ -868,6 +921,22 @@ def packets():
         sc.write(part(c, TRACK_LAYER), 2, cycle)
         sc.write(part(c, LOOP_GAIN), 0, cycle)
         sc.read(part(c, SLOPE0 + 3), cycle)
+        for offset in (MAG_THRESHOLD, TRACK_LAYER, LOOP_GAIN):
+            sc.read(part(c, offset), cycle)
+
+    # Meet the tracker's rounding and threshold edges on every layer, then change the threshold behind the packets
+    edges = random.Random(0x7EAC)
+    for c in range(8):
+        threshold = 0x0400 + 0x0123 * c
+        layer = (c + 1) % 4
+        sc.write(part(c, LOOP_GAIN), 0, cycle)
+        sc.write(part(c, TRACK_LAYER), layer, cycle)
+        sc.write(part(c, MAG_THRESHOLD), threshold, cycle)
+        sc.weight(4 * c, cycle, anchors=tracker_anchors(edges, layer, threshold, False))
+        sc.weight(4 * c + 1, cycle, anchors=tracker_anchors(edges, layer, threshold, True))
+        sc.write(part(c, MAG_THRESHOLD), 0x7FFF, cycle)
+        for offset in (SLOPE0, SLOPE0 + 1, MAG_THRESHOLD, TRACK_LAYER):
+            sc.read(part(c, offset), cycle)
     for c in range(8):
         sc.write(part(c, MAG_THRESHOLD), 0x100, cycle)
         sc.write(part(c, TRACK_LAYER), 0, cycle)

@@ -13,7 +13,7 @@ Each folder holds one run of the top-level testbench (`tb/utila_ulc_tb.sv`), whi
 | `anchor` | weight bursts at 15-cycle steps across the 384-cycle anchor grid while the samples read the weights, then a second symbol that reads those anchors again |
 | `reset_core` | core reset alone in the middle of a weight packet and of a held output record, then at 5-cycle steps across the end of a weight burst |
 | `reset_fh` | fronthaul reset alone in the middle of a weight packet and of a held output record |
-| `packets` | unknown, truncated and malformed packets, every register, counters read and cleared |
+| `packets` | unknown, truncated and malformed packets, every register, tracker settings read back behind a weight packet, slope tracker steps at the rounding and magnitude-threshold edges in every partition, counters read and cleared |
 | `symbols` | REs ahead of the first `smp_first`, early `smp_valid` at every spacing below the minimum, short symbols |
 | `backpressure` | `fho_ready` held low until the output FIFO overflows, then random back-pressure |
 
