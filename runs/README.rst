@@ -17,6 +17,7 @@ Run  Level and RTL                         Stage        WNS (ps)   TNS (ps)  Hol
 6    ``utila_ulc``, first full RTL         synthesis    +350       0         —         —         —      33,334 cells, 6,444 um2
 7    ``utila_ulc``, first full RTL         placement    +61.4      0         +12.0     —         —      854 x 427 um die
 8    ``ulc_part``, smaller anchor rotator  placement    +73.9      0         —         —         —      16,661 um2, 52%
+9    ``utila_ulc``, current RTL            placement    +70.2      0         +11.2     —         —      821 x 411 um die
 ===  ====================================  ===========  =========  ========  ========  ========  =====  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
@@ -28,5 +29,5 @@ exists yet.
 The records of the runs are in this folder:
 
 * ``synthesis.rst``: runs 1, 2, 5 and 6, and the choice of ``LANES``.
-* ``placement.rst``: runs 3, 4, 7 and 8, with the layout pictures
+* ``placement.rst``: runs 3, 4, 7, 8 and 9, with the layout pictures
   ``ulc_part_place.png`` and ``utila_ulc_place.png``.

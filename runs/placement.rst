@@ -50,8 +50,16 @@ margins and the 40 um east strip. The die is 853.9 x 426.9 um, which is 2:1
     floorplan: u_part4 MX at (12.000, 219.472)
     place: WNS 61.4 ps, TNS 0.0 ps, less the margin -18.6 ps
 
-The partition had no Liberty view yet, so paths into and out of the
-partitions were not timed in this run. The report also shows slew limits
-broken on the two reset synchronizers' outputs (3.4 ns against 320 ps), whose
+Run 9 repeated it from a clean checkout with the current RTL, through
+``make utila_ulc-place``, which now writes the partition's abstract from its
+placed database (run 8)::
+
+    floorplan: partition 183.360 x 183.360 um, die 821.440 x 410.720 um
+    place: WNS 70.2 ps, TNS 0.0 ps, less the margin -9.8 ps
+    SLVT cells 10 of 52706 (0.0%)
+
+The partition has no Liberty view yet, so paths into and out of the
+partitions were not timed in either run. The report also shows slew limits
+broken on the two reset synchronizers' outputs (3.2 ns against 320 ps in run 9), whose
 nets reach every register of their domain. Those nets need a buffer tree
 before the clock tree stage. The east strip's utilization was not measured.

@@ -11,14 +11,14 @@ The design is not signed off. Both levels are synthesized at full size and place
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition, after placement | 1.0 GHz, WNS above the 80 ps placement margin | WNS +73.9 ps, TNS 0 (6.1 ps short of the margin) | runs/README.rst, run 8 |
-| Core and fronthaul clocks at SS, top, after placement | 1.0 GHz and 390.625 MHz | WNS +61.4 ps, TNS 0 (partition paths not yet timed) | run 7 |
+| Core and fronthaul clocks at SS, top, after placement | 1.0 GHz and 390.625 MHz | WNS +70.2 ps, TNS 0 (partition paths not yet timed) | run 9 |
 | Throughput at two lanes | at most 8 core cycles per RE | 8.00 (`bench_re_cycles`) | `signoff run --only bench`, workload |
 | Latency from samples to the rounded layer value | at most 30 core cycles | 24 | `tests/latency/run_latency.sh` |
 | Partition utilization | 54% | 54% at the floorplan (179.01 x 179.01 um core), 52% after placement | run 8 |
 | Partition cells, synthesized | 26,000 planned, 78,000 allowed without buffers | 78,504, of which 64,210 without buffers | run 5 |
 | Top cells, synthesized | 14,000 planned (24,900 with the packet store), 42,000 allowed without buffers | 33,334, of which 27,247 without buffers | run 6 |
-| Die outline | 2:1, long side east-west | 854 x 427 um | run 7 |
-| SLVT cells | at most 35% | 0.2% in the partition, 0.0% in the top | runs 8 and 7 |
+| Die outline | 2:1, long side east-west | 821 x 411 um | run 9 |
+| SLVT cells | at most 35% | 0.2% in the partition, 0.0% in the top | runs 8 and 9 |
 | Clock insertion delay and skew | 595 ps and 100 ps through the hierarchy | not yet built | none |
 | Static IR drop per rail | 1.0% partition, 2.0% top | not yet measured | none |
 | Per-layer RC against OpenRCX | within 5% (median) | not yet measured | none |
