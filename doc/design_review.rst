@@ -569,7 +569,7 @@ tap and no clock wire running east-west over a partition.
      - Balance the earliest and latest arrival of each unit into the
        partitions' flip-flop window.
      - clock tree report, flat timing
-     - open
+     - fix made in run 34 (skew 91 ps at placement parasitics)
    * - CG4
      - The tree builder takes the 958 gate copies as macro sinks and builds
        them a tree apart from the 207 plain registers, and registers behind a
@@ -578,7 +578,7 @@ tap and no clock wire running east-west over a partition.
      - Balance at the register clock pins, for example with the copy's delay
        given as a sink insertion delay, or delay cells after the build.
      - clock tree report
-     - open
+     - fix made in run 34 (leaf pass, gates without trees)
    * - CG5
      - Builder buffers set down over the partitions were legalized up to
        156 µm away, about 156 ps of unplanned wire after balancing.
@@ -648,6 +648,99 @@ tap and no clock wire running east-west over a partition.
        copy net.
      - clock tree report
      - open
+
+Change review: leaf units, gates without trees and the east strip
+------------------------------------------------------------------
+
+At the top, each gate copy now drives its registers without a tree, as an
+``ICGx4`` set down on its cluster's register nearest the center. A leaf pass
+pads every early leaf unit, and the taps are padded so that the window middles
+of the partitions' leaves and of the top's registers meet. Placement keeps the
+east strip's units in the strip, and the repeaters of ``smp_valid`` are laid
+out again after the tree (run 34: skew 91 ps, insertion 802 ps). The change
+was checked against the requirements by working cases through it with the
+first run's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 29 13 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CT1
+     - The latest leaf is at 802 ps. The farthest tap is 889 µm from the
+       clock pin and is reached at 465 ps (0.52 ps/µm). With the partition's
+       latest leaf at 273 ps, the taps must be reached within 302 ps
+       (0.34 ps/µm), which the double-width rule alone can't give, because
+       buffer delay and wire capacitance take more than 30% of a segment.
+     - high
+     - Estimate and route the trunk on M7 (north leg) and M6 (channel) at
+       double width and spacing, bring the partition's latest leaf down to
+       220 ps and budget 355 ps to the taps.
+     - clock tree report, flat timing
+     - open
+   * - CT2
+     - ``smp_first`` to column 1's south stage misses setup by 25.1 ps, and
+       the four ``smp_symbol`` bits fan out to the four columns like
+       ``smp_valid``, whose repeaters alone were laid out again.
+     - high
+     - Lay out the repeaters of all six common sample controls again after
+       the tree. Their pins already stand between columns 1 and 2. The
+       clock tree stage now does this for ``smp_valid``, ``smp_first`` and
+       ``smp_symbol``.
+     - clock tree report
+     - fix made
+   * - CT3
+     - Confined over the strip's full height, the strip's tips are 1,184 µm
+       of wire from the clock pin, and its units spread 107 ps by wire alone.
+     - medium
+     - Keep the strip's units in a band around the channel's mouth, sized
+       from their placed area, fed by a double-width tree of two levels.
+     - clock tree report
+     - open
+   * - CT4
+     - Aligning window middles leaves up to 90 ps of late capture in both
+       directions across the partition boundary, on short hops where hold is
+       exposed on both sides.
+     - medium
+     - Set the tap padding from the partition's boundary arcs at SS and FF,
+       and balance the channel stage and ``ulc_combine`` against them.
+     - flat timing
+     - open
+   * - CT5
+     - The leaf pass balances at SS only. A unit padded with cells for wire
+       on the other side is about 17 ps early at FF, and the whole skew of
+       91 ps has 9 ps of margin before the growth from flow to sign-off
+       (14% in the partition).
+     - medium
+     - Balance by wire length first, pad only residues of 25 ps or less,
+       accept a pad only if it narrows both the SS and FF windows, and hold
+       the flow's skew to 85 ps.
+     - clock tree report at FF
+     - open
+   * - CT6
+     - The flow's WNS of -52.1 ps is on its one-period bound from
+       ``scan_en``, a path that neither mode times, and it hides the mission
+       WNS of -25.1 ps.
+     - low
+     - The route stage now judges its gate with ``scan_en`` held low. The
+       flow's bound itself is unchanged.
+     - route stage log
+     - gate changed
+   * - CT7
+     - Moving all of ``u_cfg`` into the strip pulls in the OR gates of the
+       partitions' read data, so the channel's mouth carries 128 read-data
+       wires instead of 16. The unit table also still put the packet store in
+       the channel.
+     - low
+     - Leave the OR gates at each column. Placement now leaves ``u_cfg``
+       free, and the unit table is corrected.
+     - global route report
+     - fix made
 
 Worked cases
 ------------

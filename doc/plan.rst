@@ -90,8 +90,8 @@ The top level contains these units.
      - east strip, headers, register writes and reads, weight packets
    * - anchor distribution
      - ``ulc_anchor_dist``
-     - east strip and center channel, stores one whole weight packet, checks
-       it, then bursts its anchors to one partition one a cycle
+     - east strip, stores one whole weight packet, checks it, then bursts
+       its anchors to one partition one a cycle
    * - registers
      - ``ulc_cfg``
      - east strip, global settings, status, counters, partition register bus
@@ -369,10 +369,11 @@ are derived under Budgets.
 
 Every clock gate drives at most 20 registers. The clock tree script splits
 the registers of a larger gate into compact clusters and gives each cluster a
-copy of the gate beside it, so that no tree grows below a gate. A gate's enable
-is timed at the gate's own clock pin, and a gate ahead of a deep tree would be
-clocked hundreds of picoseconds before the registers that launch its enable.
-The copies are sinks like registers.
+copy of the gate, set down on the cluster's register nearest its center. At
+the top each gate is an ``ICGx4`` and drives its registers without a tree of
+its own. A gate's enable is timed at the gate's own clock pin, so a gate ahead
+of a tree is clocked that much before the registers that launch its enable
+(two buffer levels took 95 ps at the top).
 
 The top's own sinks of ``core_clk`` are split into nine regions: the channel
 and the south margin under each column, and the east strip. Each region has a
@@ -380,18 +381,27 @@ root of its own. A column's channel root stands beside the column's tap, its
 south root in the south margin at the end of a line straight down the column's
 center, which crosses the south partition on M7, and the east strip's root at
 the end of a line of repeaters along the channel. The tree builder grows a tree
-under each root, and buffers ahead of a root or a tap then bring every region
-and each column's partitions to the same mean arrival. Placement keeps each
-column's south sample stage in the south margin and its channel stage in the
-channel under the column.
+under each root. Buffers ahead of a root or a tap then bring every region and
+each column's partitions to the same mean arrival. The tree builder takes the
+gates as macro pins and balances them apart from the plain registers, so each
+leaf unit (a gate with its registers, or a leaf buffer of plain registers) that
+is still early gets buffers ahead of it up to that arrival. Last, the taps are
+padded so that the middle of the partitions' leaf window meets the middle of
+the top registers' window.
+
+Placement keeps each column's south sample stage in the south margin and its
+channel stage in the channel under the column, and the east strip's units
+(packet store, packet decoder, fronthaul and compression) in the strip. The
+register unit is left free, because it holds the OR gates that combine the
+partitions' read data along the channel.
 
 A first design with one root for all the top's sinks (run 28) missed both
 budgets by far (1,209 ps of insertion and 546 ps of skew), and the review of
 that change (CG1 to CG12 of the design review) showed that no single root can
-reach every top sink in time. The regions follow that review. With them the
-top reaches 864 ps and 265 ps (run 31), still above the budgets. The trunk must
-reach the taps within about 297 ps, and the partition's own tree must come
-down to its 220 ps, before the hierarchy can meet 595 ps.
+reach every top sink in time. The regions follow that review, and the leaf
+units and the strip placement follow the spread that run 31 left. The trunk
+must still reach the taps within about 297 ps, and the partition's own tree
+must come down to its 220 ps, before the hierarchy can meet 595 ps.
 
 ``fh_clk`` enters on the east edge and clocks only the fronthaul side of the
 east strip. Every register and SRAM is clock-gated through ``ulc_clock_gate``.

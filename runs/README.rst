@@ -7,8 +7,9 @@ without wires, at placement with placement parasitics. A dash means that the
 stage does not give the figure. Runs 1 to 19 used four threads. Of the later
 runs, the partition's stages ran on eight threads except run 24 and the final
 stage of run 30 (four), the top's placement (run 27) on four and its clock
-tree and route probes (runs 28, 29 and 31) on six. Every whole sign-off run
-used ``-j 8``.
+tree and route probes (runs 28, 29 and 31) on six, the trials of run 33 on
+four, and the top's stages from run 34 on eight (``make ... THREADS=8``).
+Every whole sign-off run used ``-j 8``.
 
 ===  ====================================  ============  =========  ========  ========  ========  =====  ============================
 Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Hold      Overflow  DRC    Area
@@ -44,6 +45,9 @@ Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Ho
 29   ``utila_ulc``, clock gate copies      global route  —          —         —         16,745    —      —
 30   ``ulc_part``, hold repair at final    sign-off      +21.4      0         +5.2      0         0      11,781 um2 cells, 55.3%
 31   ``utila_ulc``, roots by region        clock tree    −131.3     −3,796    −120.3    —         —      —
+32   ``ulc_part``, sign-off again          sign-off      +21.4      0         +5.2      0         0      11,781 um2 cells, 55.3%
+33   ``utila_ulc``, leaf units             clock tree    −28.8      −392      −50.5     33,953    —      —
+34   ``utila_ulc``, strip units at edge    clock tree    −52.1      −358      −82.2     134,061   —      —
 ===  ====================================  ============  =========  ========  ========  ========  =====  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
@@ -71,7 +75,13 @@ views from run 24. Run 28 misses setup by 298.5 ps, so the top was taken only
 to global route probes (run 29), which the top's route record describes. Run 30
 repeats the partition's final stage with hold repair on the extracted wires
 and signs it off whole. Run 31 clocks the placed top of run 27 again with a
-root for each region, and the routed partition's views.
+root for each region, and the routed partition's views. Run 32 signs the
+partition off whole again with the shortened pending list (SIGNOFF PASS).
+Runs 33 and 34 balance the top's leaf units and give its gates no tree; run 33
+is three trials on run 27's placement, and run 34 places the top again with
+the east strip's units in the strip. Their overflow is a three-iteration
+probe of global routing. The route stage of run 34 was stopped in global
+routing once its probe showed where the overflow lay.
 
 The records of the runs are in this folder:
 

@@ -218,6 +218,21 @@ coverage, lines/branches    99.3/98.4%
 mutants                     29 of 30
 ==========================  ===========
 
+Sign-off with the shortened list (run 32)
+-----------------------------------------
+
+The same database was signed off whole again once the three rows were gone
+(``signoff run signoff/ulc_part.toml -j 8 --record``, 47 minutes). Every
+check passes and the figures are those of run 30, which ``runs/signoff.csv``
+already held, so the file is unchanged::
+
+    PASS  slack        36 of 36 items passed, 380 s
+    PASS  drc          3 of 3 items passed, 1967 s
+    PASS  ir           2 of 2 items passed, 2448 s
+    SIGNOFF PASS ulc_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off with this run.
+
 Unchecked
 ---------
 

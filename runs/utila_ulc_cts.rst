@@ -198,6 +198,81 @@ packet store's copies) is the next thing to bring down, followed by the trunk
 (about 490 ps to the taps against 297 ps). ``cts_top.tcl`` is now this
 version. Run 31 was not routed.
 
+Leaf units, gates without trees and the east strip (runs 33 and 34)
+--------------------------------------------------------------------
+
+The arrivals of run 31 were traced register by register. Most of the east
+strip's registers arrived within 700 to 750 ps, and the spread came from a
+few groups:
+
+* 17 registers of the packet store at 869 ps. Their gate copy had been set at
+  the center of a cluster that turns the corner of the east strip, which lies
+  over ``u_part3``, so it was sorted into column 3's channel region, and its
+  clock came from the channel root through a 100 um wire.
+* About 170 plain registers at 603 to 625 ps. The builder takes the gate copies
+  as macro pins and grows them a tree apart from the plain registers (CTS-0011),
+  so a region balanced on its mean left its plain registers early.
+* The gate copies themselves at 660 to 682 ps, with two buffer levels below
+  each (95 ps), so every gate was clocked that much before its registers.
+
+Run 33 was three trials on the placement of run 27, in a copy of the build on
+four threads. Each gate is now set down on the register of its cluster nearest
+the cluster's center, a leaf pass pads each leaf unit (a gate with its
+registers, or a leaf buffer of plain registers) that is still early, and the
+gates drive their registers without a tree, as ``ICGx4``. The first trial
+(with the builder's trees below the gates) brought the skew to 88.4 ps and the
+insertion delay to 767.6 ps, but setup fell to -170.5 ps: the south gates were
+still clocked at 636 ps, and ``smp_valid`` reached them from its pin through
+the center channel and back (539 ps), because placement had buffered it for one
+gate a column. The third trial rebuilt that net's repeaters after the tree and
+dropped the trees below the gates, which brought setup to -28.8 ps.
+
+Global routing of the first trial's database (three iterations) left 33,953
+overflow, nearly all of it east-west over ``u_part3`` and ``u_part7`` next to
+the channel. A fifth of the packet store (1,236 um2) had been placed in the
+channel and the south margin under column 3. Run 34 (``make utila_ulc-cts``,
+eight threads, from floorplan on) therefore brings the east strip's units into
+the strip after global placement (4,078 cells), and aligns the middle of the
+partitions' leaf window with the middle of the top registers' window at the
+end::
+
+    cts: region east holds 933 sinks
+    cts: leaf pass 1, 1071 units, 47 padded, 385 later than the target by 15 ps or more
+    cts: 113 leaf delay buffers
+    cts: column 0 partitions at 716.9 ps against the top's middle 760.5 ps, 2 padded
+    cts: core_clk through the partitions at the slow corner: insertion delay 801.8 ps from the clock pin, skew 91.2 ps
+      partition clock pins 521.8 to 533.0 ps, partition leaves 714.9 to 806.1 ps, top registers 715.9 to 804.8 ps (mean 739.1)
+
+==========================================  ==========  ==========  ==========
+Figure at SS, placement parasitics          Run 31      Run 33 (3)  Run 34
+==========================================  ==========  ==========  ==========
+insertion delay through the hierarchy       864 ps      780 ps      802 ps
+skew over all flip-flops and macros         265 ps      125 ps      91 ps
+top registers                               603-869 ps  690-784 ps  716-805 ps
+setup WNS, all paths                        -131.3 ps   -28.8 ps    -52.1 ps
+setup WNS, paths not from scan_en          -131.3 ps   -28.3 ps    -25.1 ps
+hold WNS at FF, before route repair         -120.3 ps   -50.5 ps    -82.2 ps
+==========================================  ==========  ==========  ==========
+
+Global routing of run 34 (three iterations) was worse, not better: 134,061
+overflow, 81,581 of it on M6, nearly all over ``u_part3``. The moved cells had
+been set on the strip's west edge at their placed height, and legalization
+had pushed those from the south margin back along it, so the packet store now
+straddled the partition. Run 36 spreads the moved cells over the strip's width
+and keeps their height within the strip's span. A legalization trial on the
+database of run 33 left 65 of 4,350 moved cells outside the strip, against
+most of those from the margins before. Run 36 also leaves ``u_cfg`` free,
+because it holds the OR gates that combine the partitions' read data along the
+channel, and lays out the repeaters of ``smp_first`` and ``smp_symbol`` again
+as well as those of ``smp_valid``.
+
+The skew now meets the 100 ps of the hierarchy at this stage. The worst paths
+of run 34 are the flow's own one-period bound on ``scan_en`` (-52.1 ps to
+column 3's channel stage), which sign-off does not time in mission mode and
+which the shift mode's 10 ns meets, and the sample inputs to column 1's south
+stage (-25.1 ps). The insertion delay stays above 595 ps, because the trunk
+still reaches the taps at about 465 ps.
+
 Not checked
 -----------
 

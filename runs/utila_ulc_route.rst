@@ -138,6 +138,32 @@ the east strip. Since the setup miss of run 28 stops the route stage before
 detailed routing in any case, the full route stage was stopped after 13 of its
 30 iterations, and only the probes were kept.
 
+Probes of runs 33 and 34
+------------------------
+
+The same three-iteration probe was run on the first trial of run 33 (run 27's
+placement, leaf units) and on run 34 (east strip units moved to the strip's
+west edge), on four threads each:
+
+==========  =======  =======  ======  ======  ======  ======  =======
+Probe       M2       M3       M4      M5      M6      M7      Total
+==========  =======  =======  ======  ======  ======  ======  =======
+run 28      434      2,120    1,208   702     10,844  1,437   16,745
+run 33      380      1,668    695     3,328   23,689  4,193   33,953
+run 34      8,721    8,361    12,946  9,774   81,581  12,678  134,061
+==========  =======  =======  ======  ======  ======  ======  =======
+
+In run 33 the markers lie over ``u_part3`` and ``u_part7`` within 40 um of the
+channel (24,416 horizontal and 9,016 vertical overflow over partitions, 503 in
+the channel). The nets named are the column 3 sample bus, the channel stage,
+the register unit, the packet store and the partial-sum adders. The channel
+under column 3 also held 633 um2 of the packet store, so its own buses were
+pushed out of it onto the partitions, where the top has no horizontal layer.
+In run 34 most of the overflow lay over ``u_part3`` near the south margin,
+where legalization had put back the packet store cells that the move had
+stacked on the strip's west edge. The clock tree record describes the fix
+(run 36).
+
 Not done
 --------
 

@@ -65,6 +65,34 @@ set strip_x [expr {($strip_west + [microns [$core xMax]]) / 2}]
 lassign [split_clock_gates $block 20] gates_split copies
 puts "cts: $gates_split clock gates split, $copies copies placed beside their registers"
 
+# Set each clock gate down on its register nearest the center of its cluster. Where a cluster turns
+# the corner of the east strip, its center lies over a partition, so the gate was sorted into the
+# wrong region and legalized far from its registers (17 of the packet store's at 869 ps in run 31).
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set places {}
+    foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+            lappend places [[$load getInst] getLocation]
+        }
+    }
+    if {![llength $places]} {
+        continue
+    }
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places])}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places])}]
+    set nearest [lindex [lsort -real -index 0 [lmap place $places {
+        list [expr {abs([lindex $place 0] - $middle_x) + abs([lindex $place 1] - $middle_y)}] {*}$place
+    }]] 0]
+    $gate setLocation [lindex $nearest 1] [lindex $nearest 2]
+}
+
 # Sort the top's own sinks by region: the channel and the south margin under each column, and the
 # east strip. Each region gets a root of its own, fed from its column's tap.
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -208,17 +236,18 @@ foreach net $trunk_nets {
 }
 puts "cts: [llength $trunk_nets] trunk nets at twice the width and spacing"
 
-# List the nets that the tree builder grows: the register roots, fh_clk, and every gated clock
+# List the nets that the tree builder grows: the register roots and fh_clk. Every gate now drives at
+# most 20 registers beside it, so it drives them without a tree and in ICGx4. A tree below each copy
+# had put two buffer levels (95 ps) between the gate's clock pin and its registers, so the gate was
+# clocked that much earlier than the registers that launch its enable.
 set tree_nets [list [[$block findBTerm fh_clk] getNet]]
 dict for {group root} $roots {
     lappend tree_nets [[[$block findInst $root] findITerm Y] getNet]
 }
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend tree_nets $gated
-        }
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        $inst swapMaster $gate_master
     }
 }
 set tree_nets [lmap net $tree_nets { $net getName }]
@@ -332,8 +361,149 @@ for {set round 1} {$round <= 6} {incr round} {
 detailed_placement -max_displacement 120
 estimate_parasitics -placement
 
-# Repair setup to the clock tree margin, then hold at both corners
-repair_design
+# Find the leaf units of the top's registers: each clock gate with the registers behind it, and each
+# leaf buffer of the plain registers. A unit is padded at the gate's clock pin or the buffer's input.
+proc leaf_units {} {
+    set leaves [dict create]
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        set clock_pin [$inst findITerm CLK]
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$clock_pin getNet]
+        set pad ""
+        for {set depth 0} {$depth < 5} {incr depth} {
+            set driver [lsearch -inline -all -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : ""} }] ""]
+            if {![llength $driver]} {
+                break
+            }
+            set cell [[lindex $driver 0] getInst]
+            if {[string match ICG* [[$cell getMaster] getName]]} {
+                set pad [$cell getName]/CLK
+                break
+            }
+            if {$depth == 0 && ![string match core_clk_* [$cell getName]]} {
+                set pad [$cell getName]/A
+            }
+            set input [$cell findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+        if {$pad ne ""} {
+            dict lappend leaves $pad [$clock_pin getName]
+        }
+    }
+    return $leaves
+}
+
+# Pad every leaf unit that the tree left early up to the target. The builder grows the gate copies as
+# macro sinks on a tree apart from the plain registers' tree and balances neither against the other
+# (CTS-0011), so the mean of a region left groups of its registers 100 ps early (run 31). Later
+# passes use the delay of one buffer that the unit itself showed.
+set leaf_delay [dict create]
+set leaf_last [dict create]
+set leaf_pads 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set leaves [leaf_units]
+    set early 0
+    set late 0
+    dict for {pad pins} $leaves {
+        set times [arrivals $pins]
+        if {![llength $times]} {
+            continue
+        }
+        set time [mean $times]
+        if {[dict exists $leaf_last $pad]} {
+            lassign [dict get $leaf_last $pad] before count
+            dict set leaf_delay $pad [expr {max(5.0, ($time - $before) / $count)}]
+        }
+        set gap [expr {$target - $time}]
+        incr late [expr {$gap < -15.0}]
+        set delay [expr {[dict exists $leaf_delay $pad] ? [dict get $leaf_delay $pad] : 20.0}]
+        if {$gap < max(8.0, $delay / 2)} {
+            dict unset leaf_last $pad
+            continue
+        }
+        set count [expr {max(1, [dict exists $leaf_delay $pad] ? int(round($gap / $delay)) : int($gap / $delay))}]
+        pad_clock $pad $count core_clk_pad_leaf
+        dict set leaf_last $pad [list $time $count]
+        incr early
+        incr leaf_pads $count
+    }
+    puts [format "cts: leaf pass %d, %d units, %d padded, %d later than the target by 15 ps or more" \
+        $pass [dict size $leaves] $early $late]
+    if {!$early} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "cts: $leaf_pads leaf delay buffers"
+detailed_placement -max_displacement 120
+estimate_parasitics -placement
+set latest_units [lrange [lsort -real -decreasing -index 1 [lmap {pad pins} [leaf_units] {
+    list $pad [mean [arrivals $pins]]
+}]] 0 4]
+foreach unit $latest_units {
+    puts [format "cts: late unit %s at %.1f ps" {*}$unit]
+}
+
+# Center the partitions' leaves on the top's registers. The partitions' own tree spreads their leaves
+# over 80 ps, and the top's registers over about as much, so the two windows are aligned on their
+# middles rather than their means.
+set top_times [arrivals [concat {*}[dict values [dict remove $units partitions_0 partitions_1 partitions_2 partitions_3]]]]
+set top_middle [expr {([tcl::mathfunc::min {*}$top_times] + [tcl::mathfunc::max {*}$top_times]) / 2}]
+foreach column {0 1 2 3} {
+    set time [unit_arrival partitions_$column]
+    set name partitions_$column
+    set delay [expr {[dict exists $pad_delay $name] ? [dict get $pad_delay $name] : 20.0}]
+    set count [expr {int(round(($top_middle - $time) / $delay))}]
+    if {$count > 0} {
+        pad_clock [dict get $tap_buffers $column]/A $count core_clk_pad_tap$column
+    }
+    puts [format "cts: column %d partitions at %.1f ps against the top's middle %.1f ps, %d padded" $column $time $top_middle [expr {max(0, $count)}]]
+}
+detailed_placement -max_displacement 120
+estimate_parasitics -placement
+
+# Take the repeaters off the sample controls behind their input buffers, so that repair lays them out
+# again for the gate copies and stage registers along the south margin. Placement had buffered
+# smp_valid for one gate a column, and its tree went up over a partition to the center channel and
+# back down (539 ps in run 33). The other controls reach the four columns the same way.
+set control_buffers {}
+set controls {smp_valid smp_first}
+foreach bterm [$block getBTerms] {
+    if {[string match {smp_symbol*} [$bterm getName]]} {
+        lappend controls [$bterm getName]
+    }
+}
+foreach port $controls {
+    set input_net [[$block findBTerm $port] getNet]
+    set nets [lmap iterm [$input_net getITerms] { [[$iterm getInst] findITerm Y] getNet }]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend control_buffers [$inst getName]
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+puts "cts: [llength $control_buffers] repeaters taken off the sample controls"
+if {[llength $control_buffers]} {
+    remove_buffers {*}[lmap name $control_buffers { get_cells $name }]
+}
+
+# Repair with repeaters at most 120 um apart. The sample valid reaches the gates of all four south
+# stages from one pin, and its wires of 200 um and more took 106 and 142 ps a stage (run 31).
+repair_design -max_wire_length 120
+
+# Repair setup to the clock tree margin
 repair_timing -setup -setup_margin $setup_margin(cts) -skip_last_gasp
 
 # Repair hold at both corners. Hold that repair leaves when it runs out of buffers shows in the

@@ -1,4 +1,4 @@
-# Top sample stage places
+# Top unit places
 
 # Move each sample stage into the band of its column: the south stage into the south margin and the
 # channel stage into the center channel, each under the column that it serves. Left free, the placer
@@ -47,3 +47,39 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 puts "place: $moved sample stage cells brought into their bands"
+
+# Bring the east strip's units into the strip. Left free, the placer put a fifth of the packet store
+# (1,236 um2) in the center channel and the south margin under column 3, where its wires took the
+# channel's tracks, and global routing sent the rest east-west over the partitions, which have no
+# horizontal layer for the top. A moved cell keeps its height within the strip's span, and the moved
+# cells are spread over the strip's width by a low-discrepancy sequence, because cells stacked on the
+# strip's west edge were legalized back into the south margin. The register unit stays free, because
+# it holds the OR gates that combine the partitions' read data along the channel.
+set strip_west [expr {[[[$block findInst u_part3] getBBox] xMax] + $halo}]
+set strip_width [expr {[$core xMax] - $strip_west}]
+set strip_bottom [expr {[[[$block findInst u_part3] getBBox] yMin] + $halo}]
+set strip_top [expr {[[[$block findInst u_part7] getBBox] yMax] - $halo}]
+set moved 0
+foreach unit {u_anchor_dist u_bfp u_fh_rx u_fh_tx u_pkt_dec} {
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string first $unit/ [$inst getName]] != 0} {
+            continue
+        }
+        incr members
+        set box [$inst getBBox]
+        if {[$box xMin] >= $strip_west} {
+            continue
+        }
+        incr moved
+        set across [expr {fmod($moved * 0.6180339887, 1.0)}]
+        set along [expr {fmod($moved * 0.7548776662, 1.0) - 0.5}]
+        set x [expr {round($strip_west + $across * ($strip_width - ([$box xMax] - [$box xMin])))}]
+        set y [expr {round(min(max([$box yMin] + $along * 40.0 * $dbu, $strip_bottom), $strip_top - ([$box yMax] - [$box yMin])))}]
+        $inst setLocation $x $y
+    }
+    if {!$members} {
+        utl::error FLW 202 "no cell of $unit found"
+    }
+}
+puts "place: $moved east strip cells brought into the strip"

@@ -4,13 +4,13 @@ Utila-ULC is the uplink beam combiner of a 32T32R massive-MIMO radio unit. It co
 
 ![Routed partition](runs/ulc_part_route.png)
 
-The design is not signed off. The partition is routed, has a GDS, an abstract and one Liberty view per corner, and every check of its latest whole `signoff` run (run 30) passes. That run's verdict is still SIGNOFF FAIL, because three `signoff/pending` rows that it found nothing under were listed when it started; they are removed, and a whole run with the shortened list has not been made. The top is placed and clocked, but its clock tree misses setup by 131.3 ps and its insertion delay and skew budgets by far, so it is not yet routed. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit ed10dad, with one later change to the packet store for the top's cell count. The documents are in `doc/`: the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`) and the integration notes (`integration.rst`). The runs are recorded in `runs/`.
+The design is not signed off. The partition is signed off: its latest whole `signoff` run (run 32) gives SIGNOFF PASS. It is routed, has a GDS, an abstract and one Liberty view per corner. The top is placed and clocked and is being taken to routing; its latest figures are in the targets table. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit ed10dad, with one later change to the packet store for the top's cell count. The documents are in `doc/`: the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`) and the integration notes (`integration.rst`). The runs are recorded in `runs/`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition, sign-off | 1.0 GHz, setup and hold met in every mode and corner | setup +21.4 ps (SS), hold +5.2 ps (FF) | runs/README.rst, run 30 |
+| Core clock at SS, partition, sign-off | 1.0 GHz, setup and hold met in every mode and corner | setup +21.4 ps (SS), hold +5.2 ps (FF) | runs/README.rst, runs 30 and 32 |
 | Core and fronthaul clocks at SS, top | 1.0 GHz and 390.625 MHz | placement WNS +15.1 ps; after the clock tree -131.3 ps | runs 27 and 31 |
 | Throughput at two lanes | at most 8 core cycles per RE | 8.00 (`bench_re_cycles`) | run 30, bench |
 | Latency from samples to the rounded layer value | at most 30 core cycles | 24 | `tests/latency/run_latency.sh` |
@@ -25,7 +25,7 @@ The design is not signed off. The partition is routed, has a GDS, an abstract an
 | Stage margins | 80 ps placement, 50 ps clock tree, 30 ps global route, never above sign-off | partition: −1.3, +1.3 and 0.0 ps against +21.4 ps (passes) | run 26, `flow/checks/stage_margins.py` |
 | Coverage | 90% of lines and branches | 99.3% and 98.7% at the top, 99.3% and 98.4% in the partition | `signoff run --only coverage`, run 30 |
 | Mutants | signoff's bar | partition 29 of 30 (run 30); top 25 of 30 against 26 | `signoff run --only mutants` |
-| Sign-off, both levels | SIGNOFF PASS | partition: every check passes, verdict FAIL on three pending rows since removed; top not run whole | run 30 |
+| Sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks pass); top not run whole | run 32 |
 
 ## Test
 
