@@ -393,7 +393,13 @@ Placement keeps each column's south sample stage in the south margin and its
 channel stage in the channel under the column, and the east strip's units
 (packet store, packet decoder, fronthaul and compression) in the strip. The
 register unit is left free, because it holds the OR gates that combine the
-partitions' read data along the channel.
+partitions' read data along the channel. Each flip-flop of a channel stage
+stands under the partition pin that it drives, in the half of the channel
+next to that partition, so that the stage's outputs take no east-west track.
+The packet store is laid out as its shift chain runs: stage 0, which drives
+the anchor bus, at the channel's mouth, and each later stage 2.7 µm further
+south, down to the last stage at the strip's south end beside the packet
+decoder, so that the chain crosses each height of the strip about once.
 
 A first design with one root for all the top's sinks (run 28) missed both
 budgets by far (1,209 ps of insertion and 546 ps of skew), and the review of

@@ -48,6 +48,14 @@ Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Ho
 32   ``ulc_part``, sign-off again          sign-off      +21.4      0         +5.2      0         0      11,781 um2 cells, 55.3%
 33   ``utila_ulc``, leaf units             clock tree    −28.8      −392      −50.5     33,953    —      —
 34   ``utila_ulc``, strip units at edge    clock tree    −52.1      −358      −82.2     134,061   —      —
+35   ``utila_ulc``, strip units at edge    global route  —          —         —         —         —      —
+36   ``utila_ulc``, strip units spread     clock tree    −37.6      —         −49.5     13,813    —      —
+37   ``utila_ulc``, strip units spread     global route  —          —         —         —         —      —
+38   ``ulc_part``, rebuilt on a new host   final         +21.4      0         +5.2      —         0      17,509 um2, 55%
+39   ``utila_ulc``, placement-stage views  placement     +4.2       0         —         26,713    —      817.02 x 408.51 um die
+40   ``utila_ulc``, placement trials       placement     +30.1      0         —         14,711    —      —
+41   ``utila_ulc``, pins and store laid    clock tree    −22.1      −22.1     −53.3     232       —      47,543 cells placed
+42   ``utila_ulc``, pins and store laid    global route  —          —         —         —         —      —
 ===  ====================================  ============  =========  ========  ========  ========  =====  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
@@ -82,6 +90,22 @@ is three trials on run 27's placement, and run 34 places the top again with
 the east strip's units in the strip. Their overflow is a three-iteration
 probe of global routing. The route stage of run 34 was stopped in global
 routing once its probe showed where the overflow lay.
+
+Runs 35 and 37 are the route stages of runs 34 and 36. Run 35 was stopped in
+global routing once its probe showed where the overflow lay, and run 37 ended
+when the machine that ran it was replaced, so neither gives a figure. Run 38
+rebuilds the partition from a clean checkout on the new machine, from
+synthesis to its views in 78 minutes on eight threads, and every figure equals
+those of runs 22 to 30. Run 39 places the top with the partition's
+placement-stage views on six threads, run 40 is the set of placement trials in
+the top's route record (the best, 40e, is given, in mission mode), and run 41
+places and clocks the top with the routed partition's views and the two
+placement changes that the trials kept, on eight threads. Its setup figure is
+the flow's bound on ``scan_en``; in mission mode the clock tree stage leaves
+-1.3 ps. Its overflow is the three-iteration probe with the route stage's new
+layer adjustments. Run 42 is its route stage, which was stopped in global
+routing after 74 minutes, since the overflow had not cleared (the top's route
+record gives the details).
 
 The records of the runs are in this folder:
 

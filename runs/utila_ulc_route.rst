@@ -164,6 +164,83 @@ where legalization had put back the packet store cells that the move had
 stacked on the strip's west edge. The clock tree record describes the fix
 (run 36).
 
+Congestion at the channel's mouth (runs 39 to 41)
+-------------------------------------------------
+
+Run 39 placed the top with the committed scripts and the partition's
+placement-stage views, on a new machine, and probed global routing for three
+iterations as before (26,713 overflow). Counting the nets whose pins straddle
+a line across the center channel, by the unit that drives them through any
+repair buffers, shows where the channel fills::
+
+    cut x=300: 319   u_anchor_dist 147, u_combine 68, u_cfg 57
+    cut x=600: 401   u_anchor_dist 160, u_combine 125, u_cfg 62, u_bfp 18
+    cut x=700: 567   u_anchor_dist 192, col3 channel stage 80, u_cfg 77, u_bfp 77,
+                     u_combine 76, scan_en 38
+    cut x=750: 568   u_anchor_dist 238, u_bfp 83, u_cfg 77, col3 south stage 54,
+                     scan_en 48, col3 channel stage 44
+
+The channel is 12 um high and offers about 307 M2, 250 M4 and 187 M6
+tracks. Less the platform's adjustments (0.25 on M2, 0.15 on M4 and M6 in the
+route stage), the followpin rails and the M6 straps, about 530 remain, so
+the channel's east end was full before any pin was reached. The same count
+across the east strip, which is 40 um wide, gave 1,766 wires at the height of
+the channel against about 1,800 vertical tracks, 1,133 of them from the
+packet store: the placer had spread each stage of the store over up to 170 um
+of the strip's height, so the shift chain crossed the strip's middle many
+times.
+
+Trials on run 39's floorplan, placed again with the placement-stage views
+(three to six threads), and probed the same way:
+
+===  ==================================================  ========  =========  ===========================
+Run  Placement change                                    Overflow  WNS (ps)   Note
+===  ==================================================  ========  =========  ===========================
+39   none (committed scripts)                            26,713    +4.2       flow's figure
+40a  east strip as a placement region                    —         —          placement diverged
+40b  strip cells spread over the strip's whole height    —         −195.9     mission mode, not probed
+40c  80 um strip and 26 um margins, with the region      —         —          stopped, diverged
+40d  channel stage flip-flops under their pins           22,816    +4.4       mission mode
+40e  40d and the packet store laid out stage by stage    14,711    +30.1      mission mode
+===  ==================================================  ========  =========  ===========================
+
+Global placement with the strip as a region (``dbRegion`` and ``dbGroup``)
+diverged in both floorplans (``GPL-0323``; in run 40a the overflow stood at
+0.86 after 2,900 iterations), and in run 40c 13,322 of the strip's cells were
+outside the strip afterwards. Spreading the strip's cells evenly over its
+height (run 40b) took the compressor's adders away from the partial-sum
+chain, and the mission-mode setup fell to -195.9 ps. Both were dropped, and
+the 40 um strip of the plan stays.
+
+Run 40d sets each channel stage flip-flop under the partition pin that it
+drives, and run 40e also lays the packet store out stage by stage from the
+channel's mouth to the strip's south end. The store then crossed the strip's
+middle 227 times, and the strip's vertical overflow was gone. What is left
+lies in the channel under column 3, where the anchor bus, the register bus,
+the compressor's inputs and the scan enable pass to the strip. With less
+capacity taken off each layer the same placement left far less:
+
+==============================  ========  ========  =========
+Adjustment (M2 and M3, M4-M7)   Run 40e   Run 41    Iterations
+==============================  ========  ========  =========
+0.25, 0.15 (route stage)        14,711    10,444    3
+0.15, 0.05                      5,775     —         3
+0.15, 0.05                      7,307     —         12
+0.15, 0.0                       —         232       3
+0.10, 0.0                       537       188       3
+==============================  ========  ========  =========
+
+A region adjustment on the channel alone gave the router nonsense capacities
+(84 million M2 edges) and was dropped. The route stage now takes 0.15 off M2
+and M3 and nothing off M4 to M7.
+
+Run 41 is the top with the routed partition's views and both placement
+changes, on eight threads. Placement ends at +12.9 ps (the flow's figure, with
+``scan_en`` free) and the clock tree stage at -22.1 ps on the flow's
+``scan_en`` bound and -1.3 ps in mission mode (``u_part3/scan_in[0]``), with
+792.3 ps of insertion and 97.8 ps of skew through the partitions and hold at
+-57.2 ps (SS) and -53.3 ps (FF) before the route stage's hold repair.
+
 Not done
 --------
 

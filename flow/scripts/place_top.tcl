@@ -48,6 +48,62 @@ for {set column 0} {$column < 4} {incr column} {
 }
 puts "place: $moved sample stage cells brought into their bands"
 
+# Set each channel stage flip-flop under the partition pin that it drives, in the half of the channel
+# next to that partition. Spread over the column, their outputs ran up to 100 um along the channel
+# to the sample pins, which take a quarter of the partition's edge.
+set placed 0
+for {set column 0} {$column < 4} {incr column} {
+    set south [[$block findInst u_part$column] getBBox]
+    set north [[$block findInst u_part[expr {$column + 4}]] getBBox]
+    set prefix "g_column\\\[$column\\\].u_smp_channel/"
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] != 0 || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set pins {}
+        set followers {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {[[$cell getMaster] isBlock]} {
+                    lappend pins $load
+                } elseif {[$load isInputSignal] && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+                    # The scan flip-flop has only QN, so an inverter may stand between it and the pin
+                    foreach next [[[$cell findITerm Y] getNet] getITerms] {
+                        if {[[[$next getInst] getMaster] isBlock]} {
+                            lappend pins $next
+                            lappend followers $cell
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $pins] != 1} {
+            continue
+        }
+        set pin [[lindex $pins 0] getBBox]
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+        if {[[[lindex $pins 0] getInst] getName] eq "u_part$column"} {
+            set y [expr {[$south yMax] + $halo}]
+        } else {
+            set y [expr {[$north yMin] - $halo - $height}]
+        }
+        $inst setLocation $x $y
+        foreach cell $followers {
+            $cell setLocation [expr {$x + $width}] $y
+        }
+        incr placed
+    }
+}
+puts "place: $placed channel stage flip-flops set under their partition pins"
+
 # Bring the east strip's units into the strip. Left free, the placer put a fifth of the packet store
 # (1,236 um2) in the center channel and the south margin under column 3, where its wires took the
 # channel's tracks, and global routing sent the rest east-west over the partitions, which have no
@@ -83,3 +139,30 @@ foreach unit {u_anchor_dist u_bfp u_fh_rx u_fh_tx u_pkt_dec} {
     }
 }
 puts "place: $moved east strip cells brought into the strip"
+
+# Lay the packet store out as its shift chain runs, one stage of 128 flip-flops after another from the
+# channel's mouth, where stage 0 drives the anchor bus, down to the strip's south end, where the
+# packet decoder feeds the last stage. Placed freely, each stage spread over 170 um of the strip's
+# height, and 1,133 of the store's wires crossed the strip at the height of the channel.
+set mouth [expr {([[[$block findInst u_part3] getBBox] yMax] + [[[$block findInst u_part7] getBBox] yMin]) / 2}]
+set stages 69
+set stage_pitch [expr {double($mouth - $strip_bottom) / $stages}]
+set laid 0
+foreach inst [$block getInsts] {
+    # Stage 0 drives the anchor bus and carries its name
+    set name [$inst getName]
+    if {[regexp {^u_anchor_dist/anc_data\\?\[(\d+)\\?\]} $name -> bit]} {
+        set stage 0
+    } elseif {![regexp {^u_anchor_dist/store\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} $name -> stage bit]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {round($strip_west + ($bit + 0.5) / 128.0 * ($strip_width - ([$box xMax] - [$box xMin])))}]
+    set y [expr {round($mouth - ($stage + 1) * $stage_pitch + fmod($bit * 0.6180339887, 1.0) * $stage_pitch)}]
+    $inst setLocation $x $y
+    incr laid
+}
+if {$laid != $stages * 128} {
+    utl::error FLW 204 "found $laid packet store flip-flops, expected [expr {$stages * 128}]"
+}
+puts [format "place: packet store laid out in %d stages of %.2f um from the channel's mouth" $stages [expr {$stage_pitch / $dbu}]]

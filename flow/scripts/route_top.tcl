@@ -10,10 +10,16 @@ make_tracks M8
 set_routing_layers -signal M2-M8 -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M8 1.0
 
-# Take less capacity off M4 to M7 than the platform does. Over the center channel these layers carry
-# long buses with few pins, and at 0.25 the channel kept 236 overflow after 10 iterations.
-foreach layer {M4 M5 M6 M7} {
+# Take less capacity off every layer than the platform does. The center channel carries the top's
+# east-west buses at its mouth on about 530 tracks with the platform's figures, against about 560
+# wires that must pass. M4 to M7 carry long buses with few pins there and lose nothing, and M2 and M3
+# keep some reserve for pin access. Three iterations left 232 overflow on the placed top of run 41,
+# against 10,444 with 0.25 on M2 and M3 and 0.15 above.
+foreach layer {M2 M3} {
     set_global_routing_layer_adjustment $layer 0.15
+}
+foreach layer {M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer 0.0
 }
 
 # Route globally. The run stops with an error while any overflow is left.

@@ -11,15 +11,15 @@ The design is not signed off. The partition is signed off: its latest whole `sig
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition, sign-off | 1.0 GHz, setup and hold met in every mode and corner | setup +21.4 ps (SS), hold +5.2 ps (FF) | runs/README.rst, runs 30 and 32 |
-| Core and fronthaul clocks at SS, top | 1.0 GHz and 390.625 MHz | placement WNS +15.1 ps; after the clock tree -131.3 ps | runs 27 and 31 |
+| Core and fronthaul clocks at SS, top | 1.0 GHz and 390.625 MHz | placement WNS +12.9 ps; after the clock tree -1.3 ps in mission mode (-22.1 ps on the flow's `scan_en` bound), placement parasitics | run 41 |
 | Throughput at two lanes | at most 8 core cycles per RE | 8.00 (`bench_re_cycles`) | run 30, bench |
 | Latency from samples to the rounded layer value | at most 30 core cycles | 24 | `tests/latency/run_latency.sh` |
 | Partition utilization | 54% | 55.3% routed | run 30 |
 | Partition cells, synthesized | 26,000 planned; sign-off's `size` allows 78,000 without buffers and ties | 75,670 cells, 71,132 of them counted by `size` (passes) | runs 20 and 26 |
 | Top cells, synthesized | 14,000 planned; `size` allows 42,000 without buffers and ties | 35,182 cells (passes) | run 19 |
-| Die outline | 2:1, long side east-west | 817.02 x 408.51 um | run 27 |
-| SLVT cells | at most 35% | 2.2% in the partition (`flow/checks/vt_mix.tcl`), 6.1% in the clocked top | runs 26 and 31 |
-| Clock insertion delay and skew | 595 ps and 100 ps through the hierarchy | partition alone 284.9 ps and 59.1 ps (budget 220 and 50); through the top 864 ps and 265 ps | runs 24 and 31 |
+| Die outline | 2:1, long side east-west | 817.02 x 408.51 um | runs 27 and 41 |
+| SLVT cells | at most 35% | 2.2% in the partition (`flow/checks/vt_mix.tcl`), 1.2% in the clocked top | runs 26 and 41 |
+| Clock insertion delay and skew | 595 ps and 100 ps through the hierarchy | partition alone 284.9 ps and 59.1 ps (budget 220 and 50); through the top 792.3 ps and 97.8 ps at placement parasitics | runs 24 and 41 |
 | Static IR drop per rail | 1.0% partition, 2.0% top | 0.59% partition; top not routed | run 30 |
 | Per-layer RC against OpenRCX | within 5% (median) | R within 3.3% on every layer; C 5.6% over on M2, 15.2% on M4, 67.6% on M5, 6.4% overall (fails) | run 26, `flow/checks/rc_correlation.py` |
 | Stage margins | 80 ps placement, 50 ps clock tree, 30 ps global route, never above sign-off | partition: −1.3, +1.3 and 0.0 ps against +21.4 ps (passes) | run 26, `flow/checks/stage_margins.py` |
