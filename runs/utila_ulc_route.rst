@@ -241,6 +241,22 @@ changes, on eight threads. Placement ends at +12.9 ps (the flow's figure, with
 792.3 ps of insertion and 97.8 ps of skew through the partitions and hold at
 -57.2 ps (SS) and -53.3 ps (FF) before the route stage's hold repair.
 
+Run 42 is the route stage of run 41, on eight threads. Global routing ran its
+30 congestion iterations without clearing the overflow, then took the
+non-default rule off one of the trunk's nets (``core_clk_strip_clock``, then
+``core_clk_east_clock``, each with ``GRT-0273``) and began another 30
+iterations each time. It was stopped after 74 minutes in the third round, so
+the stage wrote no database and its report gives no overflow. Two probes of
+the clocked database with 30 iterations (0.15 and 0.10 on M2 and M3, nothing
+above) also went on into a second round, and were stopped after 36 minutes.
+The three-iteration probe of the placed database locates what is left: 136
+of its 232 overflow is one net (``net11608``, a repeater line from the south
+margin with loads in the channel and in the strip), whose Steiner tree crosses
+``u_part3`` east-west at y = 106 um where the top has no horizontal track, and
+most of the rest lies in the channel at x = 670 to 690 um, over the sample pins
+of ``u_part3`` and ``u_part7``. The clock tree adds its own nets to the same
+channel. Neither was fixed in this run.
+
 Not done
 --------
 
