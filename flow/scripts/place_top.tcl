@@ -52,6 +52,7 @@ puts "place: $moved sample stage cells brought into their bands"
 # next to that partition. Spread over the column, their outputs ran up to 100 um along the channel
 # to the sample pins, which take a quarter of the partition's edge.
 set placed 0
+set channel_x [dict create]
 for {set column 0} {$column < 4} {incr column} {
     set south [[$block findInst u_part$column] getBBox]
     set north [[$block findInst u_part[expr {$column + 4}]] getBBox]
@@ -99,10 +100,55 @@ for {set column 0} {$column < 4} {incr column} {
         foreach cell $followers {
             $cell setLocation [expr {$x + $width}] $y
         }
+        dict set channel_x [$inst getName] $x
         incr placed
     }
 }
 puts "place: $placed channel stage flip-flops set under their partition pins"
+
+# Set each south stage flip-flop under the channel flip-flop that it feeds, at the top of the south
+# margin. Placed freely, a fifth of column 3's sample wires jogged east-west in the channel on their
+# way up, where the channel is already full with the buses to the east strip.
+set aligned 0
+for {set column 0} {$column < 4} {incr column} {
+    set south [[$block findInst u_part$column] getBBox]
+    set prefix "g_column\\\[$column\\\].u_smp_south/"
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] != 0 || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        # Follow the output through inverters and buffers
+        set targets {}
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {![$load isInputSignal]} {
+                    continue
+                } elseif {[dict exists $channel_x [$cell getName]]} {
+                    lappend targets [$cell getName]
+                } elseif {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && [[$cell findITerm Y] getNet] ne "NULL"} {
+                    lappend nets [[$cell findITerm Y] getNet]
+                }
+            }
+        }
+        if {[llength $targets] != 1} {
+            continue
+        }
+        set box [$inst getBBox]
+        $inst setLocation [dict get $channel_x [lindex $targets 0]] \
+            [expr {[$south yMin] - $halo - ([$box yMax] - [$box yMin])}]
+        incr aligned
+    }
+}
+puts "place: $aligned south stage flip-flops set under their channel flip-flops"
 
 # Bring the east strip's units into the strip. Left free, the placer put a fifth of the packet store
 # (1,236 um2) in the center channel and the south margin under column 3, where its wires took the
@@ -166,3 +212,4 @@ if {$laid != $stages * 128} {
     utl::error FLW 204 "found $laid packet store flip-flops, expected [expr {$stages * 128}]"
 }
 puts [format "place: packet store laid out in %d stages of %.2f um from the channel's mouth" $stages [expr {$stage_pitch / $dbu}]]
+

@@ -10,15 +10,12 @@ make_tracks M8
 set_routing_layers -signal M2-M8 -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M8 1.0
 
-# Take less capacity off every layer than the platform does. The center channel carries the top's
-# east-west buses at its mouth on about 530 tracks with the platform's figures, against about 560
-# wires that must pass. M4 to M7 carry long buses with few pins there and lose nothing, and M2 and M3
-# keep some reserve for pin access. Three iterations left 232 overflow on the placed top of run 41,
-# against 10,444 with 0.25 on M2 and M3 and 0.15 above.
-foreach layer {M2 M3} {
-    set_global_routing_layer_adjustment $layer 0.15
-}
-foreach layer {M4 M5 M6 M7} {
+# Take no capacity off the signal layers. The center channel carries the top's east-west buses on
+# about 600 horizontal tracks at column 3, where about 580 nets pass, so any reserve leaves it short.
+# The reserve is kept for pin access among dense cells, and the top's cells are sparse outside the
+# channel and the east strip. The clocked top of run 44 routed without overflow after 20 iterations,
+# where 0.15 on M2 and M3 left 382 to 698 and 0.05 left 76 to 1,150 over the iterations.
+foreach layer {M2 M3 M4 M5 M6 M7} {
     set_global_routing_layer_adjustment $layer 0.0
 }
 
