@@ -20,6 +20,7 @@ help:
 	@echo "  LEVEL-STAGE              one stage of ulc_part or utila_ulc, with the stages before it"
 	@echo "                           (stages: $(STAGES))"
 	@echo "  LEVEL                    every stage of a level"
+	@echo "  LEVEL-picture            layout picture of a level's GDS"
 	@echo "  clean-LEVEL, clean       remove a level's build, or the whole build"
 	@echo "  targets LEVEL=...        targets that sign-off does not measure"
 	@echo "  signoff                  every level to GDS, sign-off and the own checks (hours)"
@@ -152,6 +153,13 @@ ABSTRACT_SOURCE ?= $(or $(partition_latest),final)
 $(eval $(call stage_rule,ulc_part,abstract,$(ABSTRACT_SOURCE)))
 
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)) $(level) clean-$(level))
+
+# Layout picture of a level's GDS, drawn with KLayout
+PYTHON_EXE ?= python3
+picture.ulc_part = 1000 1000
+picture.utila_ulc = 1600 800
+$(foreach level,$(LEVELS),$(eval $(level)-picture: ; $(PYTHON_EXE) $(PROJECT_DIR)/flow/scripts/picture.py \
+  $(BUILD_DIR)/$(level)/final.gds $(BUILD_DIR)/$(level)/final_gds.png $(picture.$(level))))
 
 synth: $(addsuffix -synth,$(LEVELS))
 

@@ -13,10 +13,20 @@ set_global_routing_layer_adjustment M8 1.0
 # Take no capacity off the signal layers. The center channel carries the top's east-west buses on
 # about 600 horizontal tracks at column 3, where about 580 nets pass, so any reserve leaves it short.
 # The reserve is kept for pin access among dense cells, and the top's cells are sparse outside the
-# channel and the east strip. The clocked top of run 44 routed without overflow after 20 iterations,
+# channel and the east strip. The clocked top of run 45 routed without overflow after 20 iterations,
 # where 0.15 on M2 and M3 left 382 to 698 and 0.05 left 76 to 1,150 over the iterations.
 foreach layer {M2 M3 M4 M5 M6 M7} {
     set_global_routing_layer_adjustment $layer 0.0
+}
+
+# Route the trunk at the default width and spacing. Along the center channel a trunk net at twice
+# the width and spacing takes three tracks, and once the channel is full the router takes the rule
+# off one net at a time and starts its iterations again each time (GRT-0273). The incremental route
+# after the repairs of run 48 was still in such a round after 20 minutes.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
 }
 
 # Route globally. The run stops with an error while any overflow is left.
@@ -24,13 +34,17 @@ set markers [file join $reports congestion_markers.rpt]
 tee -file [file join $reports congestion.rpt] \
     [list global_route -congestion_iterations 30 -congestion_report_file $markers -verbose]
 
-# Repair against the global routes, setup to the stage margin and hold at both corners
+# Repair against the global routes, setup to the stage margin. Setup is repaired with scan_en held
+# low, as sign-off times it in mission mode. With scan_en free, repair spent 12 minutes on its first
+# pass over the flow's one-period bound on scan_en at the packet store's 4,445 enable pins (-159.2 ps,
+# run 47), a bound that no sign-off mode times. Hold is left to the final stage, on the extracted
+# wires. Here it took over 27 minutes on the global routes without ending one pass, and on placement
+# parasitics the legalization after it crashed in the router's callback (run 47).
 estimate_parasitics -global_routing
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin(global_route) -skip_last_gasp
-if {[catch {repair_timing -hold -hold_margin 10} message]} {
-    utl::warn FLW 412 "hold repair stopped: $message"
-}
+unset_case_analysis [get_ports scan_en]
 
 # Legalize the repairs, up to 120 um from over a partition, and route the nets they touched
 global_route -start_incremental
