@@ -56,6 +56,13 @@ Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Ho
 40   ``utila_ulc``, placement trials       placement     +30.1      0         —         14,711    —      —
 41   ``utila_ulc``, pins and store laid    clock tree    −22.1      −22.1     −53.3     232       —      47,543 cells placed
 42   ``utila_ulc``, pins and store laid    global route  —          —         —         —         —      —
+43   ``utila_ulc``, last chain link east   placement     +16.7      0         —         26,693    —      —
+44   ``utila_ulc``, trials on 7 threads    clock tree    −34.1      −95.2     −37.6     0         —      —
+45   ``utila_ulc``, south stage aligned    clock tree    −34.1      −95.2     −37.6     0         —      47,580 cells placed
+46   ``ulc_part``, sign-off again          sign-off      +21.4      0         +5.2      0         0      11,781 um2 cells, 55.3%
+47   ``utila_ulc``, south stage aligned    global route  —          —         —         0         —      —
+48   ``utila_ulc``, hold left to final     global route  +12.1      0         —         0         —      —
+49   ``utila_ulc``, trunk default width    global route  −10.3      —         −87.1     0         —      61,444 cells
 ===  ====================================  ============  =========  ========  ========  ========  =====  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
@@ -106,6 +113,26 @@ the flow's bound on ``scan_en``; in mission mode the clock tree stage leaves
 layer adjustments. Run 42 is its route stage, which was stopped in global
 routing after 74 minutes, since the overflow had not cleared (the top's route
 record gives the details).
+
+Run 43 places the top with the south stage set under the channel stage and
+the last link of the partial-sum chain moved east, and was dropped after its
+probe. Run 44 is the set of trials on seven threads that followed (the row
+gives 44a, the change that was kept). Run 45 places and clocks the kept change
+on eight threads. Its setup and hold figures are the flow's, with ``scan_en``
+free (+6.5 ps in mission mode), hold is at FF, and its overflow is the route
+stage's global route with no layer reserve. Run 46 is the partition's whole
+sign-off again on this machine (``-j 6``, 45 minutes), which the top's
+``levels`` check reads. Run 47 is the set of route stage attempts on run 45
+that were stopped or crashed after global routing, and run 48 is the route
+stage that leaves hold to the final stage. Its setup figure is in mission mode
+after repair, before legalization; it was stopped after 42 minutes in the
+incremental route. Run 49 is the route stage of the committed scripts on run
+45, on a development copy with seven threads: its setup figure is the route
+stage's gate in mission mode, which stopped it 0.3 ps short of starting
+detailed routing, and its hold figure is at FF on the global routes, before
+any hold repair. A detailed route of its global routes outside the stage, as a
+trial on 14 threads, left 25,194 violations after three iterations and was
+stopped.
 
 The records of the runs are in this folder:
 

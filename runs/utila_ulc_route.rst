@@ -3,8 +3,9 @@ Top routing runs
 
 The route stage (``make utila_ulc-route``, ``flow/scripts/route.tcl`` with
 ``route_top.tcl``) routes globally on M2 to M7 with the clock on M4 to M7,
-repairs against the global routes (setup at SS to the 30 ps stage margin, hold
-at SS and FF with a 10 ps margin) and then routes in detail up to M7. M8 and M9
+repairs setup against the global routes at SS to the 30 ps stage margin, with
+``scan_en`` held low as in mission mode, and then routes in detail up to M7.
+Hold is left to the final stage. M8 and M9
 carry only the power mesh. Detailed routing starts only when global routing
 leaves no overflow and setup at global route is missed by 10 ps at most.
 
@@ -257,13 +258,146 @@ most of the rest lies in the channel at x = 670 to 690 um, over the sample pins
 of ``u_part3`` and ``u_part7``. The clock tree adds its own nets to the same
 channel. Neither was fixed in this run.
 
+The channel under column 3 (runs 43 to 49)
+------------------------------------------
+
+The 30-iteration probes of run 41's clocked top did not settle. At 0.15 on M2
+and M3 the overflow stood at 649 after five iterations and went on between
+917 and 1,022, nearly all of it in the channel at x = 660 to 700 um, over the
+sample pins and the clock pin of ``u_part3`` and ``u_part7``. Counting the nets
+at a cut through that spot (x = 680 um) by the unit that drives them gave 581,
+against about 600 horizontal tracks in the channel::
+
+    cut x=680: 581   u_anchor_dist 173, u_combine 87, u_cfg 80, col3 south stage 79,
+                     u_bfp 74, scan_en 50, col3 channel stage 26
+
+Two of these are the placement's own doing. The south stage of column 3 was
+placed freely in the south margin, so 79 of its sample wires came up M7 at
+one x and jogged along the channel to their channel flip-flop at another. And
+the clock tree stage repairs with repeaters at most 120 um apart, so every
+190 um sample wire from the south margin to the channel got a repeater in its
+middle, which legalization moved off the partition into the channel beside
+its flip-flop. After run 41's clock tree, 532 repeaters of that repair stood
+in the channel between x = 650 and 700 um (393 after run 45's, which leaves
+the sample wires out).
+
+Run 43 sets each south stage flip-flop under the channel flip-flop that it
+feeds and also moved the last link of the partial-sum chain (column 3's delay
+registers, the last adder and its registers, 723 cells) east of column 3's
+partial-sum pins, so that the column's sum would cross the crowded spot once
+instead of twice. The three-iteration probe of the placed top gave 26,693, the
+worst since run 39: the link filled the channel's east end, where every bus
+turns into the strip. The link change was dropped. Trials on seven threads
+then kept only the south stage change (run 44a, 521 overflow at three
+iterations against run 41's 232, of which 453 were two single nets crossing a
+partition that the maze router later moved) or drew the link's adders to their
+bits over x = 700 to 777 um (run 44b, 18,267). The clock tree stage of run 44a
+now leaves the 1,024 sample wires out of the 120 um repair (``set_dont_touch``
+around ``repair_design``). Run 45 is the same top on eight threads, and its
+placement (+20.7 ps) and clock tree figures equal run 44a's.
+
+Probes of the clocked database of run 44a (the last row: of run 45), 30
+iterations with the markers written every five:
+
+=================================  =====  =====  =====  =====  =====  ==========
+Adjustment (M2 and M3, M4 to M7)   5      10     15     20     25     Result
+=================================  =====  =====  =====  =====  =====  ==========
+0.15, 0.0                          382    698    —      —      —      stopped
+0.15, 0.0, no non-default rules    332    670    582    —      —      stopped
+0.05, 0.0                          75     162    99     76     1,150  stopped
+0.0, 0.0                           9      48     42     2      —      0 (run 45)
+=================================  =====  =====  =====  =====  =====  ==========
+
+The overflow is a shortfall of tracks along the channel's east end, not a few
+bad nets, so taking the non-default rule off the trunk changed little, and any
+reserve on M2 left the router short. The route stage now takes nothing off M2
+to M7. The reserve is there for pin access among dense cells, and outside the
+channel and the strip the top's cells are sparse.
+
+The route stage of run 45 then failed three times after a clean global route
+(25 iterations, 12 to 20 minutes on eight threads), and each attempt is run
+47:
+
+* With ``scan_en`` free, setup repair began at -159.2 ps on the flow's
+  one-period bound on ``scan_en`` at 4,445 enable pins of the packet store and
+  printed no second line in 12 minutes. No sign-off mode times that bound, so
+  setup is now repaired with ``scan_en`` held low, as sign-off's mission mode
+  holds it: from -54.1 ps to +12.1 ps (574 slew buffers on 359 nets and 18
+  setup buffers).
+* Hold repair on the global routes found 1,933 endpoints at FF, the worst
+  -136.6 ps at the south stage of column 3 (-41.0 ps on placement parasitics
+  after the clock tree), and ended no pass in 27 minutes, since each buffer is
+  routed again.
+* Hold repair on placement parasitics ran, and the legalization after it
+  crashed (``SIGSEGV`` in ``GlobalRouter::addDirtyNet``, called from
+  ``detailed_placement`` through the router's callback). A copy of the stage
+  on seven threads crashed at the same point.
+
+Run 48 leaves hold to the final stage. Legalization moved the 592 new buffers
+by up to 94.8 um, and the incremental global route that follows found the
+channel short again: it took the non-default rule off ``core_clk_east_clock``
+(``GRT-0273``) and was still in that round, with no further line, when it was
+stopped after 42 minutes.
+
+Run 49 therefore routes the trunk at the default width and spacing. The
+non-default rule had cost three tracks a net along the channel, and once the
+channel is full the router takes it off one net at a time and begins its
+iterations again. Run 49 is the committed route stage on a development copy
+with seven threads. Global routing cleared the overflow in 18 iterations
+(7 minutes)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3025009        455639           15.06%             0 /  0 /  0
+    M4             2725584        332009           12.18%             0 /  0 /  0
+    M6             1868575        114255            6.11%             0 /  0 /  0
+    M7             4456478        332564            7.46%             0 /  0 /  0
+    Total         18279723       1750721            9.58%             0 /  0 /  0
+
+Repair added 479 slew buffers on 293 nets, setup repair in
+mission mode went from -42.0 ps to -25.3 ps (``u_part3/scan_in[0]``, the top's
+scan path into the partition, which the partition's view times like data), and
+the incremental route after legalization went through without a round. The
+gate then read -10.3 ps in mission mode and stopped the stage with
+``FLW-0411``, 0.3 ps short of its -10 ps limit::
+
+    global_route: WNS -301.9 ps, TNS -106220.7 ps, less the margin -331.9 ps
+    route: WNS -10.3 ps in mission mode
+    [ERROR FLW-0411] setup is missed by 10.3 ps at global route, so detailed routing is not started
+
+The first figure is the flow's, with ``scan_en`` free. Hold at global route is
+-82.3 ps at SS and -87.1 ps at FF before any hold repair, and the final stage
+does not yet repair hold.
+
+As a trial outside the stage, with the gate set aside, run 49's globally
+routed database was routed in detail on 14 threads. The router could not
+realize the global routes in the channel with no reserve left for pin access:
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          65,371
+1          27,176
+2          25,194
+=========  ==========
+
+The violations after iteration 2 are mostly ``eolKeepOut``, shorts and spacing
+on M2 to M4 (2,868, 2,402 and 3,860 end-of-line keep-outs and 2,239, 1,960 and
+1,727 shorts). The trial was stopped during iteration 3. The channel under
+column 3 therefore needs less demand, not less reserve: the global route can
+be cleared only by spending the tracks that detailed routing needs for pin
+access there.
+
 Not done
 --------
 
-No run reached detailed routing, so there is no routed database, no DRC count,
-no fill, no ``final.odb`` and no GDS of the top. The clock tree stage left
-setup at -472.0 ps (run 16) and -298.5 ps (run 28), which the route stage's
-gate (setup missed by at most 10 ps at global route) would have stopped in any
-case. The route stage's other changes of this session (routing layers reset to
-M2 to M7 before detailed routing, the renaming of scan nets and both filler
-flavours in the final stage) have therefore not run.
+The route stage of the committed scripts has not reached detailed routing, so
+the build has no ``route.odb``, ``final.odb`` or GDS of the top, and no whole
+sign-off run of the top. The final stage does not repair hold yet, although
+the route stage now leaves hold to it: hold repair on the extracted wires with
+an incremental detailed route, as the partition's final stage does, is one
+next change. The other is less demand in the channel under column 3, since
+the trial detailed route of run 49 shows that the layer reserve cannot be
+given up there. The scan enable tree (63 of the 871 nets in the crowded gcells at
+x = 665 to 695 um after run 45's clock tree) and the anchor bus, which is
+buffered into two parallel trees past column 3 (73 further nets there), were
+not changed.

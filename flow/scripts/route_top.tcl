@@ -14,7 +14,9 @@ set_global_routing_layer_adjustment M8 1.0
 # about 600 horizontal tracks at column 3, where about 580 nets pass, so any reserve leaves it short.
 # The reserve is kept for pin access among dense cells, and the top's cells are sparse outside the
 # channel and the east strip. The clocked top of run 45 routed without overflow after 20 iterations,
-# where 0.15 on M2 and M3 left 382 to 698 and 0.05 left 76 to 1,150 over the iterations.
+# where 0.15 on M2 and M3 left 382 to 698 and 0.05 left 76 to 1,150 over the iterations. Detailed
+# routing of run 49's global routes still left 25,194 violations after three iterations, mostly on M2
+# to M4 in that channel, so the channel's demand must come down before a reserve can return.
 foreach layer {M2 M3 M4 M5 M6 M7} {
     set_global_routing_layer_adjustment $layer 0.0
 }

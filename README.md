@@ -4,28 +4,28 @@ Utila-ULC is the uplink beam combiner of a 32T32R massive-MIMO radio unit. It co
 
 ![Routed partition](runs/ulc_part_route.png)
 
-The design is not signed off. The partition is signed off: its latest whole `signoff` run (run 32) gives SIGNOFF PASS. It is routed, has a GDS, an abstract and one Liberty view per corner. The top is placed and clocked and is being taken to routing; its latest figures are in the targets table. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit ed10dad, with one later change to the packet store for the top's cell count. The documents are in `doc/`: the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`) and the integration notes (`integration.rst`). The runs are recorded in `runs/`.
+The design is not signed off. The partition is signed off: its latest whole `signoff` runs (runs 32 and 46) give SIGNOFF PASS. It is routed, has a GDS, an abstract and one Liberty view per corner. The top is placed, clocked and routed globally without overflow (run 45), but its route stage has not yet reached detailed routing, so the top has no routed database, GDS or whole sign-off run (runs 47 to 49); its latest figures are in the targets table. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit ed10dad, with one later change to the packet store for the top's cell count. The documents are in `doc/`: the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`) and the integration notes (`integration.rst`). The runs are recorded in `runs/`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition, sign-off | 1.0 GHz, setup and hold met in every mode and corner | setup +21.4 ps (SS), hold +5.2 ps (FF) | runs/README.rst, runs 30 and 32 |
-| Core and fronthaul clocks at SS, top | 1.0 GHz and 390.625 MHz | placement WNS +12.9 ps; after the clock tree -1.3 ps in mission mode (-22.1 ps on the flow's `scan_en` bound), placement parasitics | run 41 |
+| Core and fronthaul clocks at SS, top | 1.0 GHz and 390.625 MHz | placement WNS +20.7 ps; after the clock tree +6.5 ps in mission mode (-34.1 ps on the flow's `scan_en` bound), placement parasitics; -10.3 ps in mission mode at the route stage's gate after repair and legalization, global route parasitics | runs 45 and 49 |
 | Throughput at two lanes | at most 8 core cycles per RE | 8.00 (`bench_re_cycles`) | run 30, bench |
 | Latency from samples to the rounded layer value | at most 30 core cycles | 24 | `tests/latency/run_latency.sh` |
 | Partition utilization | 54% | 55.3% routed | run 30 |
 | Partition cells, synthesized | 26,000 planned; sign-off's `size` allows 78,000 without buffers and ties | 75,670 cells, 71,132 of them counted by `size` (passes) | runs 20 and 26 |
 | Top cells, synthesized | 14,000 planned; `size` allows 42,000 without buffers and ties | 35,182 cells (passes) | run 19 |
 | Die outline | 2:1, long side east-west | 817.02 x 408.51 um | runs 27 and 41 |
-| SLVT cells | at most 35% | 2.2% in the partition (`flow/checks/vt_mix.tcl`), 1.2% in the clocked top | runs 26 and 41 |
-| Clock insertion delay and skew | 595 ps and 100 ps through the hierarchy | partition alone 284.9 ps and 59.1 ps (budget 220 and 50); through the top 792.3 ps and 97.8 ps at placement parasitics | runs 24 and 41 |
+| SLVT cells | at most 35% | 2.2% in the partition (`flow/checks/vt_mix.tcl`), 1.3% in the clocked top | runs 26 and 45 |
+| Clock insertion delay and skew | 595 ps and 100 ps through the hierarchy | partition alone 284.9 ps and 59.1 ps (budget 220 and 50); through the top 766.9 ps and 96.5 ps at placement parasitics | runs 24 and 45 |
 | Static IR drop per rail | 1.0% partition, 2.0% top | 0.59% partition; top not routed | run 30 |
 | Per-layer RC against OpenRCX | within 5% (median) | R within 3.3% on every layer; C 5.6% over on M2, 15.2% on M4, 67.6% on M5, 6.4% overall (fails) | run 26, `flow/checks/rc_correlation.py` |
 | Stage margins | 80 ps placement, 50 ps clock tree, 30 ps global route, never above sign-off | partition: −1.3, +1.3 and 0.0 ps against +21.4 ps (passes) | run 26, `flow/checks/stage_margins.py` |
 | Coverage | 90% of lines and branches | 99.3% and 98.7% at the top, 99.3% and 98.4% in the partition | `signoff run --only coverage`, run 30 |
 | Mutants | signoff's bar | partition 29 of 30 (run 30); top 25 of 30 against 26 | `signoff run --only mutants` |
-| Sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks pass); top not run whole | run 32 |
+| Sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS (28 checks pass); top not run whole | runs 32 and 46 |
 
 ## Test
 
@@ -39,7 +39,7 @@ It runs the reference model's tests, the latency test, the four-state simulation
 make signoff THREADS=8
 ```
 
-It builds both levels from synthesis to GDS, runs `signoff` whole at each level, and then the project's own checks: scan shift through every chain of the final databases, the four-state simulation, the targets that the command does not measure (`flow/checks`, flat timing across the hierarchy included) and the latency. It takes several hours and runs outside CI. `make test-targets` sees each target check fail on a wrong input.
+It builds both levels from synthesis to GDS, runs `signoff` whole at each level, and then the project's own checks: scan shift through every chain of the final databases, the four-state simulation, the targets that the command does not measure (`flow/checks`, flat timing across the hierarchy included) and the latency. It takes several hours and runs outside CI. `make test-targets` sees each target check fail on a wrong input. `make ulc_part-picture` (or `utila_ulc-picture`) draws a level's GDS with KLayout into `build/LEVEL/final_gds.png`.
 
 ## Required tools
 
