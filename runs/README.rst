@@ -57,7 +57,7 @@ Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Ho
 41   ``utila_ulc``, pins and store laid    clock tree    −22.1      −22.1     −53.3     232       —      47,543 cells placed
 42   ``utila_ulc``, pins and store laid    global route  —          —         —         —         —      —
 43   ``utila_ulc``, last chain link east   placement     +16.7      0         —         26,693    —      —
-44   ``utila_ulc``, trials on 7 threads    clock tree    −34.1      −95.2     −37.6     0         —      —
+44   ``utila_ulc``, trials on 7 threads    clock tree    −34.1      −95.2     −37.6     —         —      —
 45   ``utila_ulc``, south stage aligned    clock tree    −34.1      −95.2     −37.6     0         —      47,580 cells placed
 46   ``ulc_part``, sign-off again          sign-off      +21.4      0         +5.2      0         0      11,781 um2 cells, 55.3%
 47   ``utila_ulc``, south stage aligned    global route  —          —         —         0         —      —

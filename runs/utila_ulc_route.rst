@@ -397,7 +397,7 @@ the route stage now leaves hold to it: hold repair on the extracted wires with
 an incremental detailed route, as the partition's final stage does, is one
 next change. The other is less demand in the channel under column 3, since
 the trial detailed route of run 49 shows that the layer reserve cannot be
-given up there. The scan enable tree (63 of the 871 nets in the crowded gcells at
-x = 665 to 695 um after run 45's clock tree) and the anchor bus, which is
-buffered into two parallel trees past column 3 (73 further nets there), were
-not changed.
+given up there. The scan enable tree (63 of the 871 nets in the crowded gcells
+at x = 665 to 695 um after run 44a's clock tree) and the anchor bus (149 nets
+through those gcells and 73 more of 10 to 40 um, whose cause was not traced)
+were not changed.
