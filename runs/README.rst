@@ -11,59 +11,63 @@ tree and route probes (runs 28, 29 and 31) on six, the trials of run 33 on
 four, and the top's stages from run 34 on eight (``make ... THREADS=8``).
 Every whole sign-off run used ``-j 8``.
 
-===  ====================================  ============  =========  ========  ========  ========  =====  ============================
-Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Hold      Overflow  DRC    Area
-===  ====================================  ============  =========  ========  ========  ========  =====  ============================
-1    ``ulc_part``, first full RTL          synthesis     −827       −134,571  −14       —         —      92,383 cells, 13,032 um2
-2    ``ulc_part``, arithmetic for timing   synthesis     −15.4      −20.6     —         —         —      86,830 cells, 12,022 um2
-3    ``ulc_part``, first full RTL          placement     −10.9      −28.1     —         —         —      19,979 um2, 49%
-4    ``ulc_part``, arithmetic for timing   placement     +75.6      0         +11.3     —         —      17,647 um2, 52%
-5    ``ulc_part``, smaller anchor rotator  synthesis     +100.1     0         −14       —         —      78,504 cells, 10,427 um2
-6    ``utila_ulc``, first full RTL         synthesis     +350       0         —         —         —      33,334 cells, 6,444 um2
-7    ``utila_ulc``, first full RTL         placement     +61.4      0         +12.0     —         —      854 x 427 um die
-8    ``ulc_part``, smaller anchor rotator  placement     +73.9      0         —         —         —      16,661 um2, 52%
-9    ``utila_ulc``, current RTL            placement     +70.2      0         +11.2     —         —      821 x 411 um die
-10   ``ulc_part``, frozen RTL              synthesis     +16.3      0         −14       —         —      75,739 cells, 10,161 um2
-11   ``ulc_part``, frozen RTL              placement     +77.2      0         −0.2      —         —      16,437 um2, 52%
-12   ``ulc_part``, frozen RTL              clock tree    +36.6      0         +10.0     —         —      17,276 um2, 55%
-13   ``ulc_part``, frozen RTL              global route  +30.1      0         +10.0     0         —      17,300 um2, 55%
-14   ``ulc_part``, frozen RTL              sign-off      +24.3      0         +3.6      0         0      11,573 um2 cells, 54.8%
-15   ``utila_ulc``, frozen RTL             placement     +60.3      0         —         —         —      816.06 x 408.03 um die
-16   ``utila_ulc``, frozen RTL             clock tree    −472.0     −6,793    −303.9    —         —      —
-17   ``utila_ulc``, frozen RTL             global route  —          —         —         2,048     —      —
-18   ``utila_ulc``, frozen RTL             synthesis     +313.6     0         —         —         —      43,911 cells, 6,920 um2
-19   ``utila_ulc``, complemented store     synthesis     +387.8     0         —         —         —      35,182 cells, 6,537 um2
-20   ``ulc_part``, frozen RTL              synthesis     −12.0      −27.7     −14       —         —      75,670 cells, 10,200 um2
-21   ``ulc_part``, fanout held to 32       placement     −32.3      −870.5    —         —         —      52%
-22   ``ulc_part``, frozen RTL              placement     +78.7      0         −0.3      —         —      16,499 um2, 52%
-23   ``ulc_part``, frozen RTL              clock tree    +49.2      0         +10.0     —         —      17,411 um2, 55%
-24   ``ulc_part``, clock gate copies       clock tree    +51.3      0         +10.0     —         —      17,482 um2, 55%
-25   ``ulc_part``, clock gate copies       global route  +30.0      0         +9.6      0         —      17,502 um2, 55%
-26   ``ulc_part``, clock gate copies       sign-off      +21.4      0         −3.0      0         0      11,777 um2 cells, 55.3%
-27   ``utila_ulc``, complemented store     placement     +15.1      0         —         —         —      817.02 x 408.51 um die
-28   ``utila_ulc``, clock gate copies      clock tree    −298.5     −287,117  −313.4    —         —      —
-29   ``utila_ulc``, clock gate copies      global route  —          —         —         16,745    —      —
-30   ``ulc_part``, hold repair at final    sign-off      +21.4      0         +5.2      0         0      11,781 um2 cells, 55.3%
-31   ``utila_ulc``, roots by region        clock tree    −131.3     −3,796    −120.3    —         —      —
-32   ``ulc_part``, sign-off again          sign-off      +21.4      0         +5.2      0         0      11,781 um2 cells, 55.3%
-33   ``utila_ulc``, leaf units             clock tree    −28.8      −392      −50.5     33,953    —      —
-34   ``utila_ulc``, strip units at edge    clock tree    −52.1      −358      −82.2     134,061   —      —
-35   ``utila_ulc``, strip units at edge    global route  —          —         —         —         —      —
-36   ``utila_ulc``, strip units spread     clock tree    −37.6      —         −49.5     13,813    —      —
-37   ``utila_ulc``, strip units spread     global route  —          —         —         —         —      —
-38   ``ulc_part``, rebuilt on a new host   final         +21.4      0         +5.2      —         0      17,509 um2, 55%
-39   ``utila_ulc``, placement-stage views  placement     +4.2       0         —         26,713    —      817.02 x 408.51 um die
-40   ``utila_ulc``, placement trials       placement     +30.1      0         —         14,711    —      —
-41   ``utila_ulc``, pins and store laid    clock tree    −22.1      −22.1     −53.3     232       —      47,543 cells placed
-42   ``utila_ulc``, pins and store laid    global route  —          —         —         —         —      —
-43   ``utila_ulc``, last chain link east   placement     +16.7      0         —         26,693    —      —
-44   ``utila_ulc``, trials on 7 threads    clock tree    −34.1      −95.2     −37.6     —         —      —
-45   ``utila_ulc``, south stage aligned    clock tree    −34.1      −95.2     −37.6     0         —      47,580 cells placed
-46   ``ulc_part``, sign-off again          sign-off      +21.4      0         +5.2      0         0      11,781 um2 cells, 55.3%
-47   ``utila_ulc``, south stage aligned    global route  —          —         —         0         —      —
-48   ``utila_ulc``, hold left to final     global route  +12.1      0         —         0         —      —
-49   ``utila_ulc``, trunk default width    global route  −10.3      —         −87.1     0         —      61,444 cells
-===  ====================================  ============  =========  ========  ========  ========  =====  ============================
+===  ====================================  ============  =========  ========  ========  ========  =======  ============================
+Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Hold      Overflow  DRC      Area
+===  ====================================  ============  =========  ========  ========  ========  =======  ============================
+1    ``ulc_part``, first full RTL          synthesis     −827       −134,571  −14       —         —        92,383 cells, 13,032 um2
+2    ``ulc_part``, arithmetic for timing   synthesis     −15.4      −20.6     —         —         —        86,830 cells, 12,022 um2
+3    ``ulc_part``, first full RTL          placement     −10.9      −28.1     —         —         —        19,979 um2, 49%
+4    ``ulc_part``, arithmetic for timing   placement     +75.6      0         +11.3     —         —        17,647 um2, 52%
+5    ``ulc_part``, smaller anchor rotator  synthesis     +100.1     0         −14       —         —        78,504 cells, 10,427 um2
+6    ``utila_ulc``, first full RTL         synthesis     +350       0         —         —         —        33,334 cells, 6,444 um2
+7    ``utila_ulc``, first full RTL         placement     +61.4      0         +12.0     —         —        854 x 427 um die
+8    ``ulc_part``, smaller anchor rotator  placement     +73.9      0         —         —         —        16,661 um2, 52%
+9    ``utila_ulc``, current RTL            placement     +70.2      0         +11.2     —         —        821 x 411 um die
+10   ``ulc_part``, frozen RTL              synthesis     +16.3      0         −14       —         —        75,739 cells, 10,161 um2
+11   ``ulc_part``, frozen RTL              placement     +77.2      0         −0.2      —         —        16,437 um2, 52%
+12   ``ulc_part``, frozen RTL              clock tree    +36.6      0         +10.0     —         —        17,276 um2, 55%
+13   ``ulc_part``, frozen RTL              global route  +30.1      0         +10.0     0         —        17,300 um2, 55%
+14   ``ulc_part``, frozen RTL              sign-off      +24.3      0         +3.6      0         0        11,573 um2 cells, 54.8%
+15   ``utila_ulc``, frozen RTL             placement     +60.3      0         —         —         —        816.06 x 408.03 um die
+16   ``utila_ulc``, frozen RTL             clock tree    −472.0     −6,793    −303.9    —         —        —
+17   ``utila_ulc``, frozen RTL             global route  —          —         —         2,048     —        —
+18   ``utila_ulc``, frozen RTL             synthesis     +313.6     0         —         —         —        43,911 cells, 6,920 um2
+19   ``utila_ulc``, complemented store     synthesis     +387.8     0         —         —         —        35,182 cells, 6,537 um2
+20   ``ulc_part``, frozen RTL              synthesis     −12.0      −27.7     −14       —         —        75,670 cells, 10,200 um2
+21   ``ulc_part``, fanout held to 32       placement     −32.3      −870.5    —         —         —        52%
+22   ``ulc_part``, frozen RTL              placement     +78.7      0         −0.3      —         —        16,499 um2, 52%
+23   ``ulc_part``, frozen RTL              clock tree    +49.2      0         +10.0     —         —        17,411 um2, 55%
+24   ``ulc_part``, clock gate copies       clock tree    +51.3      0         +10.0     —         —        17,482 um2, 55%
+25   ``ulc_part``, clock gate copies       global route  +30.0      0         +9.6      0         —        17,502 um2, 55%
+26   ``ulc_part``, clock gate copies       sign-off      +21.4      0         −3.0      0         0        11,777 um2 cells, 55.3%
+27   ``utila_ulc``, complemented store     placement     +15.1      0         —         —         —        817.02 x 408.51 um die
+28   ``utila_ulc``, clock gate copies      clock tree    −298.5     −287,117  −313.4    —         —        —
+29   ``utila_ulc``, clock gate copies      global route  —          —         —         16,745    —        —
+30   ``ulc_part``, hold repair at final    sign-off      +21.4      0         +5.2      0         0        11,781 um2 cells, 55.3%
+31   ``utila_ulc``, roots by region        clock tree    −131.3     −3,796    −120.3    —         —        —
+32   ``ulc_part``, sign-off again          sign-off      +21.4      0         +5.2      0         0        11,781 um2 cells, 55.3%
+33   ``utila_ulc``, leaf units             clock tree    −28.8      −392      −50.5     33,953    —        —
+34   ``utila_ulc``, strip units at edge    clock tree    −52.1      −358      −82.2     134,061   —        —
+35   ``utila_ulc``, strip units at edge    global route  —          —         —         —         —        —
+36   ``utila_ulc``, strip units spread     clock tree    −37.6      —         −49.5     13,813    —        —
+37   ``utila_ulc``, strip units spread     global route  —          —         —         —         —        —
+38   ``ulc_part``, rebuilt on a new host   final         +21.4      0         +5.2      —         0        17,509 um2, 55%
+39   ``utila_ulc``, placement-stage views  placement     +4.2       0         —         26,713    —        817.02 x 408.51 um die
+40   ``utila_ulc``, placement trials       placement     +30.1      0         —         14,711    —        —
+41   ``utila_ulc``, pins and store laid    clock tree    −22.1      −22.1     −53.3     232       —        47,543 cells placed
+42   ``utila_ulc``, pins and store laid    global route  —          —         —         —         —        —
+43   ``utila_ulc``, last chain link east   placement     +16.7      0         —         26,693    —        —
+44   ``utila_ulc``, trials on 7 threads    clock tree    −34.1      −95.2     −37.6     —         —        —
+45   ``utila_ulc``, south stage aligned    clock tree    −34.1      −95.2     −37.6     0         —        47,580 cells placed
+46   ``ulc_part``, sign-off again          sign-off      +21.4      0         +5.2      0         0        11,781 um2 cells, 55.3%
+47   ``utila_ulc``, south stage aligned    global route  —          —         —         0         —        —
+48   ``utila_ulc``, hold left to final     global route  +12.1      0         —         0         —        —
+49   ``utila_ulc``, trunk default width    global route  −10.3      —         −87.1     0         —        61,444 cells
+50   ``utila_ulc``, first detailed route   sign-off      −223.2     −83,330   −123.3    0         10,314   53,694 cells, 1.5% SLVT
+51   ``utila_ulc``, store both ways        clock tree    —          —         —         —         —        trial
+52   ``utila_ulc``, strip spread, cleared  global route  —          —         —         1,244     58,250   trial
+53   ``utila_ulc``, strip spread           global route  −56.5      −7,050    —         0         41,305   trial
+===  ====================================  ============  =========  ========  ========  ========  =======  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
 the others after ``repair_design`` and ``repair_timing`` on the netlist. Hold
@@ -134,6 +138,16 @@ any hold repair. A detailed route of its global routes outside the stage, as a
 trial on 14 threads, left 25,194 violations after three iterations and was
 stopped.
 
+Run 50 is the top's route stage on run 45's clocked top with twelve threads,
+its final stage and its whole sign-off run. The route stage first stopped at
+the gate again with run 49's figures, and ran through once the gate stood at
+15 ps. Its setup, TNS and hold figures are sign-off's (func at SS, hold at
+SS), and its DRC figure is the violations that the route stage's six detailed
+routing iterations left. Runs 51 to 53 are placement and clock tree trials on
+three threads for the east strip: their DRC figure is iteration 0 of a
+detailed route of their global routes outside the stage, against 65,371 for
+run 50's, and run 53's setup is in mission mode after the clock tree.
+
 The records of the runs are in this folder:
 
 * ``synthesis.rst``: runs 1, 2, 5 and 6, and the choice of ``LANES``.
@@ -150,5 +164,7 @@ The records of the runs are in this folder:
   the balancing of the top's registers to the partitions' leaves, the roots
   that the tree builder skipped, and run 28 with its trials.
 * ``utila_ulc_route.rst``: the cause of the top's congestion, run 17 and the
-  global route probes of run 28, with the layout picture
-  ``utila_ulc_route.png``.
+  global route probes of run 28, runs 39 to 53 with the first detailed route
+  and whole sign-off run of the top (run 50), and the layout pictures
+  ``utila_ulc_route.png`` (after the clock tree) and ``utila_ulc_final.png``
+  (the final GDS of run 50).

@@ -64,6 +64,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
 
+# Crossings between core_clk and fh_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fh_rx.read_gray", "u_fh_rx.write_gray", "u_fh_tx.publish_gray", "u_fh_tx.read_gray"]
+reason = "Gray-coded pointers of the two fronthaul FIFOs, each into a two-flop ulc_sync of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_stage1"]
+reason = "core reset pin, asserted asynchronously and released through ulc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fh_rst_n"]
+to = ["u_fh_reset_sync.sync_stage1"]
+reason = "fronthaul reset pin, asserted asynchronously and released through ulc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_stage2", "u_fh_reset_sync.sync_stage2"]
+reason = "each domain's reset, asserted asynchronously in the other domain and released through a reset synchronizer there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fh_rx.storage"]
+to = ["u_fh_rx.word_data", "u_fh_rx.word_last"]
+reason = "receive FIFO words, read on the core side only up to the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fh_tx.storage"]
+to = ["u_fh_tx.fho_data", "u_fh_tx.fho_last"]
+reason = "transmit FIFO words, read on the fronthaul side only up to the synchronized publish pointer"
+
 # Supply bumps, 16 um pads on every other M9 strap of their net and 50 um apart along it. Each pad
 # feeds its strap at three points. flow/scripts/bumps_top.tcl writes the points from the power grid.
 [power]

@@ -21,7 +21,7 @@ usage() {
 usage: flat_timing.sh [options]
   --top-netlist FILE    top netlist ($top_netlist)
   --part-netlist FILE   partition netlist ($part_netlist)
-  --top-spef FILE       top parasitics, CORNER replaced by each corner ($top_spef)
+  --top-spef FILE       top parasitics, CORNER replaced by sign-off's name of each corner ($top_spef)
   --part-spef FILE      partition parasitics, read for each copy ($part_spef)
   --no-spef             time with ideal wires, for development
   --sdc FILE            constraints, MODE replaced by each mode ($sdc)
@@ -54,10 +54,20 @@ while [ $# -gt 0 ]; do
     shift
 done
 
+# Name a corner as sign-off names its parasitics
+spef_corner() {
+    case $1 in
+        slow) echo SS ;;
+        fast) echo FF ;;
+        typical) echo TT ;;
+        *) echo "$1" ;;
+    esac
+}
+
 # Check every input before the long sessions start
 inputs="$top_netlist $part_netlist $macro_libs"
 for corner in $corners; do
-    inputs="$inputs $(echo "$top_spef $part_spef" | sed "s/CORNER/$corner/g")"
+    inputs="$inputs $(echo "$top_spef $part_spef" | sed "s/CORNER/$(spef_corner $corner)/g")"
 done
 for mode in $modes; do
     inputs="$inputs $(echo "$sdc" | sed "s/MODE/$mode/")"
@@ -83,8 +93,8 @@ for corner in $corners; do
         start=$(date +%s)
         env FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_PLATFORM="$platform" FLAT_MACRO_LIBS="$macro_libs" \
             FLAT_TOP_NETLIST="$top_netlist" FLAT_PART_NETLIST="$part_netlist" \
-            FLAT_TOP_SPEF="$(echo "$top_spef" | sed "s/CORNER/$corner/")" \
-            FLAT_PART_SPEF="$(echo "$part_spef" | sed "s/CORNER/$corner/")" \
+            FLAT_TOP_SPEF="$(echo "$top_spef" | sed "s/CORNER/$(spef_corner $corner)/")" \
+            FLAT_PART_SPEF="$(echo "$part_spef" | sed "s/CORNER/$(spef_corner $corner)/")" \
             FLAT_SDC="$(echo "$sdc" | sed "s/MODE/$mode/")" FLAT_REPORT="$out/${corner}_$mode.rpt" \
             FLAT_PATHS=$paths FLAT_INSERTION_LIMIT=595 FLAT_SKEW_LIMIT=100 \
             sta -no_splash -threads "$threads" -exit "$project_dir/flow/checks/flat_timing.tcl" \

@@ -19,5 +19,17 @@ foreach net [$block getNets] {
     $net rename ${plain}inner
 }
 
+# Rename the nets that share a cell's name, such as those of the clock tree's pad buffers. Verilator
+# refuses such a netlist, and a SPEF reader takes the net's nodes for the cell's pins.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "final: renamed $renamed nets that share a cell's name"
+
 # Stream the partitions from their own GDS
 lappend platform_gds [file join $::env(BUILD_DIR) ulc_part final.gds]

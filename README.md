@@ -2,30 +2,30 @@
 
 Utila-ULC is the uplink beam combiner of a 32T32R massive-MIMO radio unit. It combines one 100 MHz carrier from 32 antenna ports into four layers and sends them on the fronthaul as 9-bit block floating point PRB records. It runs at 1.0 GHz on ASAP7 as eight copies of one hardened partition (`ulc_part`) under the top level `utila_ulc`.
 
-![Routed partition](runs/ulc_part_route.png)
+![Top level, final GDS of run 50](runs/utila_ulc_final.png)
 
-The design is not signed off. The partition is signed off: its latest whole `signoff` runs (runs 32 and 46) give SIGNOFF PASS. It is routed, has a GDS, an abstract and one Liberty view per corner. The top is placed, clocked and routed globally without overflow (run 45), but its route stage has not yet reached detailed routing, so the top has no routed database, GDS or whole sign-off run (runs 47 to 49); its latest figures are in the targets table. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit ed10dad, with one later change to the packet store for the top's cell count. The documents are in `doc/`: the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`) and the integration notes (`integration.rst`). The runs are recorded in `runs/`.
+The design is not signed off. The partition is signed off: its latest whole `signoff` runs (runs 32 and 46) give SIGNOFF PASS. It is routed, has a GDS, an abstract and one Liberty view per corner. The top is routed with violations and has a GDS and a whole sign-off run (run 50): detailed routing stops after six iterations with 10,314 violations, in the channel under column 3 and in the crowded east strip, and sign-off fails there (routing, DRC, LVS shorts, slack, slew, clocks), as well as on IR drop and mutants, and on crossings, which passes alone since its entries were added. The logic, structure, grid, macro, placement, power, parasitics and corner checks of the top pass. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit ed10dad, with one later change to the packet store for the top's cell count. The documents are in `doc/`: the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`) and the integration notes (`integration.rst`). The runs are recorded in `runs/`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition, sign-off | 1.0 GHz, setup and hold met in every mode and corner | setup +21.4 ps (SS), hold +5.2 ps (FF) | runs/README.rst, runs 30 and 32 |
-| Core and fronthaul clocks at SS, top | 1.0 GHz and 390.625 MHz | placement WNS +20.7 ps; after the clock tree +6.5 ps in mission mode (-34.1 ps on the flow's `scan_en` bound), placement parasitics; -10.3 ps in mission mode at the route stage's gate after repair and legalization, global route parasitics | runs 45 and 49 |
+| Core and fronthaul clocks at SS, top | 1.0 GHz and 390.625 MHz | sign-off: setup -223.2 ps (func, SS), hold -123.3 ps (SS) and -119.5 ps (FF), on a layout with routing violations; -10.3 ps in mission mode at the route stage's gate | run 50 |
 | Throughput at two lanes | at most 8 core cycles per RE | 8.00 (`bench_re_cycles`) | run 30, bench |
 | Latency from samples to the rounded layer value | at most 30 core cycles | 24 | `tests/latency/run_latency.sh` |
 | Partition utilization | 54% | 55.3% routed | run 30 |
 | Partition cells, synthesized | 26,000 planned; sign-off's `size` allows 78,000 without buffers and ties | 75,670 cells, 71,132 of them counted by `size` (passes) | runs 20 and 26 |
 | Top cells, synthesized | 14,000 planned; `size` allows 42,000 without buffers and ties | 35,182 cells (passes) | run 19 |
-| Die outline | 2:1, long side east-west | 817.02 x 408.51 um | runs 27 and 41 |
-| SLVT cells | at most 35% | 2.2% in the partition (`flow/checks/vt_mix.tcl`), 1.3% in the clocked top | runs 26 and 45 |
-| Clock insertion delay and skew | 595 ps and 100 ps through the hierarchy | partition alone 284.9 ps and 59.1 ps (budget 220 and 50); through the top 766.9 ps and 96.5 ps at placement parasitics | runs 24 and 45 |
-| Static IR drop per rail | 1.0% partition, 2.0% top | 0.59% partition; top not routed | run 30 |
-| Per-layer RC against OpenRCX | within 5% (median) | R within 3.3% on every layer; C 5.6% over on M2, 15.2% on M4, 67.6% on M5, 6.4% overall (fails) | run 26, `flow/checks/rc_correlation.py` |
-| Stage margins | 80 ps placement, 50 ps clock tree, 30 ps global route, never above sign-off | partition: −1.3, +1.3 and 0.0 ps against +21.4 ps (passes) | run 26, `flow/checks/stage_margins.py` |
+| Die outline | 2:1, long side east-west | 817.02 x 408.51 um, channels 12.0 um (`flow/checks/floorplan_figures.tcl`) | run 50 |
+| SLVT cells | at most 35% | 2.2% in the partition (`flow/checks/vt_mix.tcl`), 1.5% in the routed top | runs 26 and 50 |
+| Clock insertion delay and skew | 595 ps and 100 ps through the hierarchy | partition alone 284.9 ps and 59.1 ps (budget 220 and 50); flat across both levels at SS 669.5 to 926.5 ps and 257.1 ps of skew (`flow/checks/flat_timing.sh`) | runs 24 and 50 |
+| Static IR drop per rail | 1.0% partition, 2.0% top | 0.59% partition; top 2.47% (VDD) and 2.58% (VSS) | runs 30 and 50 |
+| Per-layer RC against OpenRCX | within 5% (median) | partition: R within 3.3% on every layer, C 5.6% over on M2, 15.2% on M4, 67.6% on M5, 6.4% overall (fails); top: R within 2.1%, C 14.7% under overall (fails) | runs 26 and 50, `flow/checks/rc_correlation.py` |
+| Stage margins | 80 ps placement, 50 ps clock tree, 30 ps global route, never above sign-off | partition: −1.3, +1.3 and 0.0 ps against +21.4 ps (passes); top: −59.3, −84.1 and −331.9 ps against −223.2 ps (fails) | runs 26 and 50, `flow/checks/stage_margins.py` |
 | Coverage | 90% of lines and branches | 99.3% and 98.7% at the top, 99.3% and 98.4% in the partition | `signoff run --only coverage`, run 30 |
 | Mutants | signoff's bar | partition 29 of 30 (run 30); top 25 of 30 against 26 | `signoff run --only mutants` |
-| Sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS (28 checks pass); top not run whole | runs 32 and 46 |
+| Sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS (28 checks pass); top: SIGNOFF FAIL, 10 checks open (mutants, crossings, routing, IR, DRC, LVS, slack, clocks, electrical, record); crossings passes alone on the same database with the entries added after it | runs 32, 46 and 50 |
 
 ## Test
 
