@@ -67,6 +67,7 @@ Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Ho
 51   ``utila_ulc``, store both ways        clock tree    —          —         —         —         —        trial
 52   ``utila_ulc``, strip spread, cleared  global route  —          —         —         1,244     58,250   trial
 53   ``utila_ulc``, strip spread           global route  −56.5      −7,050    —         0         41,305   trial
+54   ``utila_ulc``, compressor at mouth     clock tree    +3.5       0         —         —         —        trial, 10,360 hold buffers
 ===  ====================================  ============  =========  ========  ========  ========  =======  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
@@ -143,10 +144,12 @@ its final stage and its whole sign-off run. The route stage first stopped at
 the gate again with run 49's figures, and ran through once the gate stood at
 15 ps. Its setup, TNS and hold figures are sign-off's (func at SS, hold at
 SS), and its DRC figure is the violations that the route stage's six detailed
-routing iterations left. Runs 51 to 53 are placement and clock tree trials on
-three threads for the east strip: their DRC figure is iteration 0 of a
-detailed route of their global routes outside the stage, against 65,371 for
-run 50's, and run 53's setup is in mission mode after the clock tree.
+routing iterations left. Runs 51 to 54 are placement and clock tree trials on
+three and four threads for the east strip: their DRC figure is iteration 0 of
+a detailed route of their global routes outside the stage, against 65,371 for
+run 50's, and the setup of runs 53 and 54 is in mission mode after the clock
+tree. The committed placement and clock tree scripts are run 54's; run 50 was
+built with those of commit 886e2c7.
 
 The records of the runs are in this folder:
 

@@ -387,7 +387,7 @@ column 3 therefore needs less demand, not less reserve: the global route can
 be cleared only by spending the tracks that detailed routing needs for pin
 access there.
 
-Detailed routing (runs 50 to 53)
+Detailed routing (runs 50 to 54)
 --------------------------------
 
 Run 50 is the route stage of the committed scripts on run 45's clocked top, on
@@ -470,8 +470,7 @@ transmitter (1,022), the compressor (413) and the receiver (253).
 Trials
 ~~~~~~
 
-Runs 51 to 53 are trials on a development copy, on three threads, from run
-45's power grid.
+Runs 51 to 54 are trials on a development copy, from run 45's power grid.
 
 * Run 51 lays the packet store out from the mouth both ways: each bit is a
   chain of its own, so bits 0 to 63 run south and bits 64 to 127 north. The
@@ -498,10 +497,19 @@ Runs 51 to 53 are trials on a development copy, on three threads, from run
   mission-mode setup after the clock tree fell from +6.5 ps (run 45) to
   -56.5 ps on ``u_combine/sum_q`` to ``u_bfp/rounded_q``.
 
-The channel clearing is dropped. The store's split and the spread of the strip
-are kept for the next placement, with ``u_bfp`` left at the mouth and only the
-fronthaul units and the packet decoder spread, but they are not yet in the
-committed scripts, since no trial has shown them with setup met.
+* Run 54 is run 53 with the compressor (``u_bfp``) left where the placer put
+  it, near the mouth, so that only the fronthaul units, the packet decoder and
+  the store's control are spread, on four threads. Placement ended at
+  +22.6 ps, and after the clock tree mission-mode setup was +3.5 ps with no
+  TNS (run 45: +6.5 ps). The strip's bands were 41 to 47% south of the mouth,
+  58 to 72% at it and 68 to 82% at y = 240 to 280 um, where the compressor
+  and the store's north half meet. Hold repair found 4,981 endpoints and
+  stopped at the buffer limit (10,360). It was not routed.
+
+The channel clearing is dropped. The committed placement and clock tree scripts
+are now run 54's: the store both ways from the mouth, the strip's other units
+spread but the compressor, and a 5 ps hold margin. Run 50 was built with the
+scripts before them (commit 886e2c7), and run 54 has not been routed.
 
 Final stage and sign-off of run 50
 ----------------------------------

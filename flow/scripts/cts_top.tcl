@@ -518,9 +518,10 @@ unset_dont_touch $sample_wires
 # Repair setup to the clock tree margin
 repair_timing -setup -setup_margin $setup_margin(cts) -skip_last_gasp
 
-# Repair hold at both corners. Hold that repair leaves when it runs out of buffers shows in the
-# report, and the run goes on to routing, whose repair takes it up again.
-if {[catch {repair_timing -hold -hold_margin 10} message]} {
+# Repair hold at both corners with a 5 ps margin. Hold that repair leaves when it runs out of buffers
+# shows in the report. With a margin of 10 ps the repair reached the buffer limit at 10,161 buffers,
+# 6,300 of them in the east strip, where the packet store's stage-to-stage hops took 2,500 (run 45).
+if {[catch {repair_timing -hold -hold_margin 5} message]} {
     utl::warn FLW 303 "hold repair stopped: $message"
 }
 

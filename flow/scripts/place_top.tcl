@@ -186,13 +186,16 @@ foreach unit {u_anchor_dist u_bfp u_fh_rx u_fh_tx u_pkt_dec} {
 }
 puts "place: $moved east strip cells brought into the strip"
 
-# Lay the packet store out as its shift chain runs, one stage of 128 flip-flops after another from the
-# channel's mouth, where stage 0 drives the anchor bus, down to the strip's south end, where the
-# packet decoder feeds the last stage. Placed freely, each stage spread over 170 um of the strip's
-# height, and 1,133 of the store's wires crossed the strip at the height of the channel.
+# Lay the packet store out as its shift chain runs, one stage after another from the channel's mouth,
+# where stage 0 drives the anchor bus, to the strip's ends, where the packet decoder feeds the last
+# stage. Each bit is a chain of its own, so bits 0 to 63 run south and bits 64 to 127 north, and the
+# store takes the strip's whole height. Run south alone, it filled its half of the strip to 92% with
+# its hold buffers and left the north end empty, and two thirds of the first detailed route's
+# violations lay in the strip (run 49).
 set mouth [expr {([[[$block findInst u_part3] getBBox] yMax] + [[[$block findInst u_part7] getBBox] yMin]) / 2}]
 set stages 69
-set stage_pitch [expr {double($mouth - $strip_bottom) / $stages}]
+set south_pitch [expr {double($mouth - $strip_bottom) / $stages}]
+set north_pitch [expr {double($strip_top - $mouth) / $stages}]
 set laid 0
 foreach inst [$block getInsts] {
     # Stage 0 drives the anchor bus and carries its name
@@ -203,13 +206,45 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set x [expr {round($strip_west + ($bit + 0.5) / 128.0 * ($strip_width - ([$box xMax] - [$box xMin])))}]
-    set y [expr {round($mouth - ($stage + 1) * $stage_pitch + fmod($bit * 0.6180339887, 1.0) * $stage_pitch)}]
+    set lane [expr {$bit % 64}]
+    set x [expr {round($strip_west + ($lane + 0.5) / 64.0 * ($strip_width - ([$box xMax] - [$box xMin])))}]
+    set spread [expr {fmod($bit * 0.6180339887, 1.0)}]
+    if {$bit < 64} {
+        set y [expr {round($mouth - ($stage + 1 - $spread) * $south_pitch)}]
+    } else {
+        set y [expr {round($mouth + ($stage + $spread) * $north_pitch - ([$box yMax] - [$box yMin]))}]
+    }
     $inst setLocation $x $y
     incr laid
 }
 if {$laid != $stages * 128} {
     utl::error FLW 204 "found $laid packet store flip-flops, expected [expr {$stages * 128}]"
 }
-puts [format "place: packet store laid out in %d stages of %.2f um from the channel's mouth" $stages [expr {$stage_pitch / $dbu}]]
+puts [format "place: packet store laid out in %d stages of %.2f um south and %.2f um north of the channel's mouth" \
+    $stages [expr {$south_pitch / $dbu}] [expr {$north_pitch / $dbu}]]
+
+# Spread the fronthaul units, the packet decoder and the store's control over the strip's height,
+# each cell keeping its rank from south to north. The placer put them between 100 and 300 um, and with
+# the store over the whole height the strip's north half reached 90% (run 51). The compressor stays
+# where the placer put it, near the mouth, because the partial-sum chain reaches it there: spread with
+# the rest, it set mission-mode setup at -56.5 ps after the clock tree (run 53).
+set others {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || [regexp {^u_anchor_dist/(store|anc_data)} $name] || \
+            ![regexp {^(u_anchor_dist|u_fh_rx|u_fh_tx|u_pkt_dec)/} $name]} {
+        continue
+    }
+    lappend others [list [lindex [$inst getLocation] 1] $inst]
+}
+set rank 0
+set count [llength $others]
+foreach entry [lsort -integer -index 0 $others] {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    set span [expr {$strip_top - $strip_bottom - ([$box yMax] - [$box yMin])}]
+    $inst setLocation [$box xMin] [expr {round($strip_bottom + ($rank + 0.5) / $count * $span)}]
+    incr rank
+}
+puts "place: $count other east strip cells spread over the strip's height"
 
