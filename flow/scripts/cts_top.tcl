@@ -494,25 +494,10 @@ foreach column {0 1 2 3} {
 detailed_placement -max_displacement 120
 estimate_parasitics -placement
 
-# Give every inner clock net, one that drives only buffers (the pad chains ahead of the taps and
-# roots, and the builder's upper levels), the trunk's rule, and mark it as a clock net
-set inner_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [[[$iterm getInst] getMaster] getName]
-        }
-    }
-    if {[llength $loads] && ![llength [lsearch -all -inline -not -glob $loads BUF*]]} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr inner_nets
-    }
-}
-puts "cts: $inner_nets inner clock nets at twice the width and spacing"
+# The trunk's rule stays on the trunk's own nets. The pad chains ahead of the taps and roots and the
+# builder's upper levels route at the default width on the clock layers: with the rule on them too,
+# global routing took it off one net at a time (GRT-0273) and stopped with overflow in the channel
+# under column 3 (run 60).
 
 # Order each chain's top registers again, now that the leaves are built: by leaf unit, and within a
 # unit by place. A hop between registers of two leaves is launched and captured on clocks that part

@@ -91,13 +91,13 @@ if {$worst < -15.0} {
 # Hold detailed routing to the level's layers, now that M8 is no longer needed as a lid
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# Route in detail for six iterations (0 to 5) and keep the database with what is left. The channel
-# under column 3 and the east strip are too crowded for the router to clear: run 50 fell from 65,371
-# violations to 14,125 after four iterations and to 10,314 after six, all of them in those two places,
-# at about ten minutes an iteration on twelve threads. The violations stay in the report and in
-# sign-off.
+# Route in detail. Run 50 was held to six iterations (0 to 5) over global routes with overflow, and
+# fell from 65,371 violations to 10,314, all in the channel under column 3 and the east strip, at about
+# ten minutes an iteration on twelve threads. With global routing now free of overflow the router is
+# given up to 20 iterations to reach zero, and the database is kept with whatever is left, which the
+# ECO stage takes on and sign-off reports.
 set drc_report [file join $reports route_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 19 -verbose 1
 set violations [regexp -all -line {^violation type:} [exec cat $drc_report]]
 puts "route: $violations violations left after detailed routing"
 
