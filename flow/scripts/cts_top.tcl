@@ -680,8 +680,10 @@ set_dont_touch $sample_wires
 repair_design -max_wire_length 120
 unset_dont_touch $sample_wires
 
-# Repair setup to the clock tree margin
+# Repair setup to the clock tree margin in mission mode, as at placement
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin(cts) -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
 
 # Repair hold at both corners with a 5 ps margin. Hold that repair leaves when it runs out of buffers
 # shows in the report. With a margin of 10 ps the repair reached the buffer limit at 10,161 buffers,

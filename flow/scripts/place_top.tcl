@@ -248,3 +248,9 @@ foreach entry [lsort -integer -index 0 $others] {
 }
 puts "place: $count other east strip cells spread over the strip's height"
 
+
+# Hold scan_en low for the setup repair that follows, as sign-off times setup in mission mode. With it
+# free, the flow's one-period bound on scan_en at the packet store's enable pins made 12,036 of the
+# violating endpoints (-171.0 ps), and repair spent itself there while the anchor bus into column 0
+# stayed at -134.6 ps (run 62).
+set_case_analysis 0 [get_ports scan_en]
