@@ -96,13 +96,13 @@ The read-back holds each view to the netlist and to the other views.
 Which views exist
 ~~~~~~~~~~~~~~~~~
 
-The partition's views exist. They were written by hand-off run 1 (the run
-record Partition hand-off views) with the scripts of commit 36e5040, from a
-clean rebuild of the partition whose final figures equal run 30's (setup
-+21.4 ps at SS, hold +5.2 ps at FF). Every view read back clean, and
-OpenSTA on the views gives the same setup and hold slack as run 30's
-sign-off. The manifest gives the SHA-256 of the final database and of every
-file.
+The partition's views exist. They were written by hand-off run 2 (the run
+record Partition hand-off views) with the scripts of commit d748762, from
+run 62, a clean rebuild of the partition on eight threads whose final figures
+equal run 61's (setup +12.6 ps at SS, hold +5.1 ps at FF) and whose whole
+sign-off run passes. Every view read back clean, and OpenSTA on the views
+gives the same setup and hold slack as that sign-off run. The manifest gives
+the SHA-256 of the final database and of every file.
 
 The top's views do not exist. No routed top was built with the current
 scripts for that run, so the top's hand-off, its read-back and the
@@ -202,9 +202,9 @@ of the registers and SRAMs, counted from the level's clock pin.
      - FF
      - Source
    * - ``ulc_part/core_clk``
-     - 193.1 to 273.1 ps, an estimate
-     - 136.0 to 202.4 ps, an estimate
-     - the partition's Liberty views of hand-off run 1, rising edge, with no
+     - 160.4 to 228.1 ps, an estimate
+     - 113.1 to 173.5 ps, an estimate
+     - the partition's Liberty views of hand-off run 2, rising edge, with no
        driving cell on the clock port
    * - ``utila_ulc/core_clk``, whole hierarchy
      - 669.5 to 926.5 ps, skew 257.1 ps
@@ -358,10 +358,10 @@ through a share of the top's ``core_clk`` registers. Chain 8 holds the
      - Source
    * - ``ulc_part`` chain 0
      - 4,864
-     - the partition rebuilt for hand-off run 1, as in runs 22 to 30
+     - the partition of run 62, as in run 61
    * - ``ulc_part`` chain 1
      - 4,863
-     - the partition rebuilt for hand-off run 1, as in runs 22 to 30
+     - the partition of run 62, as in run 61
    * - ``utila_ulc`` chains 0 to 7
      - 10,204 or 10,205 each
      - the scan shift check on an earlier placed top, before runs 45 to 54
@@ -436,7 +436,7 @@ levels.
      - Measured
    * - ``ulc_part``
      - 1.0%, 7 mV
-     - 0.59% (run 30), an estimate
+     - 0.75% (run 62), an estimate
    * - ``utila_ulc``
      - 2.0%, 14 mV
      - 2.47% on ``VDD`` and 2.58% on ``VSS`` (run 50), over its share and an
@@ -447,14 +447,14 @@ levels.
 
 The drop from the chip's supply to the bumps is not part of it. Each of the
 32 SRAMs is counted at 2 mW, since the kit gives no power for them, so every
-drop and power figure here is an estimate. The partition draws 37.85 mW at
-the workload's activity (run 30). The block's power has not been reported.
+drop and power figure here is an estimate. The partition draws 36.44 mW at
+the workload's activity (run 62). The block's power has not been reported.
 
 Partition abstract
 ------------------
 
 The partition's abstract is a ``CLASS BLOCK`` macro of 182.256 × 182.256 µm
-with its origin at the south-west corner (hand-off run 1). Its blockages are
+with its origin at the south-west corner (hand-off runs 1 and 2). Its blockages are
 one rectangle on each of M1 to M6, from (2.160, 1.336) to (180.090,
 182.256) µm, which covers the whole core up to the north edge, and the same
 rectangle on the threshold-voltage implant layers. M7 and above are free, so

@@ -76,6 +76,13 @@ Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Ho
 60   ``utila_ulc``, trunk on M6 and M7      clock tree    +0.5       0         +1.1      —         —        5,850 hold buffers
 60   ``utila_ulc``, trunk on M6 and M7     global route  —          —         —         311       —        stopped, GRT-0116
 61   ``ulc_part``, gate trees, fitted RC    final         +12.6      0         +5.1      —         0        196.7 ps insertion
+62   ``ulc_part``, clean rebuild           sign-off      +12.6      0         +5.1      —         0        SIGNOFF PASS, 29 checks
+62   ``utila_ulc``, fitted RC table        placement     −171.0     −361,329  —         —         —        −134.6 ps in mission mode
+62   ``utila_ulc``, fitted RC table        clock tree    −172.2     −302,941  +5.0      —         —        4,426 hold buffers
+62   ``utila_ulc``, fitted RC table        global route  —          —         —         5,260     —        stopped, probe of 3 iterations
+63   ``utila_ulc``, mission-mode repair    placement     −2.4       −2.4      —         —         —        mission mode
+63   ``utila_ulc``, mission-mode repair    clock tree    −118.6     −6,169    +5.0      —         —        mission mode, 4,685 hold buffers
+63   ``utila_ulc``, mission-mode repair    global route  —          —         —         6,151     —        not converged, probe of 3 iterations
 ===  ====================================  ============  =========  ========  ========  ========  =======  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
@@ -173,6 +180,16 @@ stopped with overflow. Its clock tree figures are the flow's, with ``scan_en``
 free, and hold at FF after repair. Run 61 builds the partition
 from synthesis to its views with run 59's tree and the calibrated RC tables,
 on six threads, and signs it off whole; its hold figure is at FF.
+
+Run 62 rebuilds both levels from a clean checkout at commit d748762 on eight
+threads. The partition's stage figures equal run 61's, and its whole sign-off
+run (``-j 4``) passes with the lock. The top is the first built on its fitted
+RC table and on the partition's new views. Its placement and clock tree
+figures are the flow's, with ``scan_en`` free. Its global routing was stopped
+in its second round, and its overflow figure is a three-iteration probe. Run 63
+places and clocks the top again with setup repaired in mission mode (commit
+12dbfa8), and its slack figures are in mission mode. Its global routing
+reached a second round as well. The top's route record describes both.
 
 The records of the runs are in this folder:
 

@@ -111,6 +111,42 @@ failed on the item it was made for:
    * - shift constraints left out
      - ``ulc_part.shift.sdc is missing or empty``
 
+Hand-off run 2
+--------------
+
+Hand-off run 2 wrote the views again with ``make handoff-ulc_part THREADS=4``
+at commit d748762, from run 62: the partition rebuilt from synthesis on eight
+threads with the tree of run 59 and the fitted RC, whose stage figures equal
+run 61's (placement +74.2 ps, clock tree +49.3 ps, final +12.6 ps at SS and
+hold +5.1 ps at FF). Its whole sign-off run passed before the views were
+written. Every reader passed again, with these changed lines::
+
+    ok    ulc_part.pg.v: 80114 cells linked, 0 supply pins off VDD and VSS
+    ok    ulc_part_SS.lib core_clk insertion: min 160.3595, 168.31686, max 228.07961, 244.80067 ps (rise, fall)
+    ok    ulc_part_TT.lib core_clk insertion: min 129.0685, 134.98792, max 191.07773, 206.57065 ps (rise, fall)
+    ok    ulc_part_FF.lib core_clk insertion: min 113.0517, 117.29545, max 173.47832, 188.00433 ps (rise, fall)
+    ok    core_clk latest insertion falls from SS to TT to FF: 228.07961, 191.07773, 173.47832 ps
+
+=====  =====  =============  =============
+Mode   View   Setup WNS      Hold WNS
+=====  =====  =============  =============
+func   SS     +12.6 ps       +19.1 ps
+func   TT     +224.2 ps      +13.4 ps
+func   FF     +284.7 ps      +5.1 ps
+shift  SS     +6,410.4 ps    +19.1 ps
+shift  TT     +6,525.3 ps    +13.4 ps
+shift  FF     +6,585.3 ps    +5.1 ps
+=====  =====  =============  =============
+
+Setup at SS and hold at FF equal run 62's sign-off figures. The views give
+the routed tree's insertion from the clock pin as 160.4 to 228.1 ps at SS on
+the rising edge, where the clock tree stage estimated 196.7 ps and 41.6 ps of
+skew. The latest leaf is 8.1 ps over the plan's 220 ps, and the spread of
+67.7 ps is over its 50 ps. These are the views' shortest and longest clock
+tree paths. Whether they are the leaves' own spread, over the flip-flops and
+SRAM clock pins alone, was not checked, and flat timing has not been run on
+this partition.
+
 Not run
 -------
 

@@ -650,3 +650,66 @@ repair. Its second left one router violation after three iterations, so on
 a database without violations the routing now goes on until none is left
 (four iterations here). The slew figure is in mission mode; the 35 pins left
 were not read.
+
+The top on the fitted RC table (runs 62 and 63)
+-----------------------------------------------
+
+Run 62 rebuilt both levels from a clean checkout at commit d748762 on eight
+threads, the first top built with its fitted RC table and on the partition
+views of the new tree. The partition's figures equal run 61's, and its whole
+sign-off run passed. The top's table raises the signal wire estimate from
+0.171 to 0.204 fF/um, after run 50's extraction read the old estimate
+at 75 to 94% of the extracted C per layer. The top then missed setup by far
+more than run 60 had shown on the old estimate:
+
+=======================================  ============  ============  ============
+Figure at SS                             Run 60        Run 62        Run 63
+=======================================  ============  ============  ============
+placement, flow's figure (scan_en free)  +22.6 ps      −171.0 ps     —
+placement, mission mode                  —             −134.6 ps     −2.4 ps
+clock tree, mission mode                 —             −133.9 ps     −118.6 ps
+clock tree, flow's figure                +0.5 ps       −172.2 ps     −373.8 ps
+insertion through the partitions         628.2 ps      631.9 ps      632.3 ps
+skew through the partitions              107.2 ps      98.9 ps       99.3 ps
+hold buffers                             5,850         4,426         4,685
+=======================================  ============  ============  ============
+
+The placement's repair ran with ``scan_en`` free. The flow's one-period bound
+on ``scan_en`` at the packet store's enable pins made 12,036 violating
+endpoints at −171.0 ps, and the repair spent itself on them. The worst
+mission paths were left at the anchor bus from ``u_anchor_dist`` in the east
+strip to ``u_part0`` and ``u_part4``, about 700 um west, through a chain of
+``BUFx6f`` repeaters at about 77 ps each::
+
+    -134.6   u_anchor_dist/anc_port[1]$_SDFFE_PN0P_ to u_part0 (anc_port[1])
+    -129.1   u_part4/anc_data[115]
+    -118.8   u_core_reset_sync/sync_stage1$_DFF_P_/D, from core_rst_n
+
+Run 63 repairs setup in mission mode at placement and after the clock tree,
+as the route stage already did (commit 12dbfa8). Placement repair then
+started from −560.9 ps on 2,557 endpoints (``u_bfp/rounded_q[5]``) and ended
+at −2.4 ps with 775 cells fewer. After the clock tree, mission setup reads
+−118.6 ps. The worst paths are the reset input into its synchronizer
+(−118.6 ps, from the port's reference pin at 828.3 ps against the one-period
+bound), the top's scan paths into the partitions' ``scan_in`` pins (−111.0 ps
+at ``u_part3``, which the partitions' views time like data, while sign-off's
+modes hold ``scan_en``), and the anchor bus into column 0 (−78.1 ps). The
+flow's figure with ``scan_en`` free falls to −373.8 ps, since the bound on
+``scan_en`` is no longer repaired. No sign-off mode times that bound.
+
+Global routing of run 62 did not converge. After 30 iterations it took the
+rule off ``core_clk_east_clock_15709`` (GRT-0273) and began again, and it was
+stopped after 25 more, so it gives no final figure. A three-iteration probe of
+the same database on four threads, with the route stage's settings, left
+5,260 overflow, 4,175 of it on M6 and 4,082 of all of it in gcells without
+horizontal capacity over ``u_part3`` and ``u_part7`` at x = 650 to 700 um and
+y = 160 to 240 um. That is where the channel under column 3 runs full, so the
+router sent east-west pieces over the partitions. The nets most often named
+there are repair buffers' nets (13,026 markers), ``column_data`` (1,403),
+``cfg_rdata`` (661) and the combiner's column 3 inputs ``u_combine/column_i``
+and ``column_q`` (888). The same probe on run 63's clock tree left 6,151,
+and with every non-default rule taken off, 5,475, so neither the repair in
+mission mode nor the trunk's rule moves it. Three iterations are not
+comparable with a converged route, and run 60's database, whose 30-iteration
+probe converged after 18 iterations, no longer exists, so what in run 62 fills
+the channel at that place was not found.
