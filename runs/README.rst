@@ -82,7 +82,7 @@ Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Ho
 62   ``utila_ulc``, fitted RC table        global route  —          —         —         5,260     —        stopped, probe of 3 iterations
 63   ``utila_ulc``, mission-mode repair    placement     −2.4       −2.4      —         —         —        mission mode
 63   ``utila_ulc``, mission-mode repair    clock tree    −118.6     −6,169    +5.0      —         —        mission mode, 4,685 hold buffers
-63   ``utila_ulc``, mission-mode repair    global route  —          —         —         6,151     —        not converged, probe of 3 iterations
+63   ``utila_ulc``, mission-mode repair    global route  —          —         —         6,151     —        stopped, probe of 3 iterations
 ===  ====================================  ============  =========  ========  ========  ========  =======  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
@@ -189,7 +189,8 @@ figures are the flow's, with ``scan_en`` free. Its global routing was stopped
 in its second round, and its overflow figure is a three-iteration probe. Run 63
 places and clocks the top again with setup repaired in mission mode (commit
 12dbfa8), and its slack figures are in mission mode. Its global routing
-reached a second round as well. The top's route record describes both.
+took the rule off two clock nets and was stopped in its third round. The
+top's route record describes both.
 
 The records of the runs are in this folder:
 

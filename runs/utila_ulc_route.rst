@@ -707,7 +707,10 @@ y = 160 to 240 um. That is where the channel under column 3 runs full, so the
 router sent east-west pieces over the partitions. The nets most often named
 there are repair buffers' nets (13,026 markers), ``column_data`` (1,403),
 ``cfg_rdata`` (661) and the combiner's column 3 inputs ``u_combine/column_i``
-and ``column_q`` (888). The same probe on run 63's clock tree left 6,151,
+and ``column_q`` (888). Run 63's global routing went the same way: it took
+the rule off ``core_clk_east_clock_14699`` after 30 iterations and off
+``core_clk_strip_clock_14701`` after 30 more, and was stopped in its third
+round. The same probe on run 63's clock tree left 6,151,
 and with every non-default rule taken off, 5,475, so neither the repair in
 mission mode nor the trunk's rule moves it. Three iterations are not
 comparable with a converged route, and run 60's database, whose 30-iteration
