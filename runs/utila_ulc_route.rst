@@ -679,11 +679,13 @@ on ``scan_en`` at the packet store's enable pins made 12,036 violating
 endpoints at −171.0 ps, and the repair spent itself on them. The worst
 mission paths were left at the anchor bus from ``u_anchor_dist`` in the east
 strip to ``u_part0`` and ``u_part4``, about 700 um west, through a chain of
-``BUFx6f`` repeaters at about 77 ps each::
+``BUFx6f`` repeaters at about 77 ps each. The placement report's worst
+mission path, and two of the worst after the clock tree (a session of its own
+on ``cts.odb`` with placement parasitics and ``scan_en`` held low)::
 
-    -134.6   u_anchor_dist/anc_port[1]$_SDFFE_PN0P_ to u_part0 (anc_port[1])
-    -129.1   u_part4/anc_data[115]
-    -118.8   u_core_reset_sync/sync_stage1$_DFF_P_/D, from core_rst_n
+    placement   -134.6   u_anchor_dist/anc_port[1]$_SDFFE_PN0P_ to u_part0 (anc_port[1])
+    clock tree  -129.1   u_part4/anc_data[115]
+    clock tree  -118.8   u_core_reset_sync/sync_stage1$_DFF_P_/D, from core_rst_n
 
 Run 63 repairs setup in mission mode at placement and after the clock tree,
 as the route stage already did (commit 12dbfa8). Placement repair then
