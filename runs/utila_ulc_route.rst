@@ -701,7 +701,10 @@ flow's figure with ``scan_en`` free falls to −373.8 ps, since the bound on
 
 Global routing of run 62 did not converge. After 30 iterations it took the
 rule off ``core_clk_east_clock_15709`` (GRT-0273) and began again, and it was
-stopped after 25 more, so it gives no final figure. A three-iteration probe of
+its make was stopped after 25 more. The router itself went on without a
+log, since run 63's route stage took over the log file, alongside run 63
+until both were stopped at the end of the session, and neither wrote a
+globally routed database, so run 62 gives no final figure. A three-iteration probe of
 the same database on four threads, with the route stage's settings, left
 5,260 overflow, 4,175 of it on M6 and 4,082 of all of it in gcells without
 horizontal capacity over ``u_part3`` and ``u_part7`` at x = 650 to 700 um and
@@ -711,8 +714,10 @@ there are repair buffers' nets (13,026 markers), ``column_data`` (1,403),
 ``cfg_rdata`` (661) and the combiner's column 3 inputs ``u_combine/column_i``
 and ``column_q`` (888). Run 63's global routing went the same way: it took
 the rule off ``core_clk_east_clock_14699`` after 30 iterations and off
-``core_clk_strip_clock_14701`` after 30 more, and was stopped in its third
-round. The same probe on run 63's clock tree left 6,151,
+``core_clk_strip_clock_14701`` after 30 more, and was in its third round
+when it was stopped. Both routers shared the machine from run 63's start, so
+their iterations took longer, but at a fixed thread count their results do
+not depend on it. The same probe on run 63's clock tree left 6,151,
 and with every non-default rule taken off, 5,475, so neither the repair in
 mission mode nor the trunk's rule moves it. Three iterations are not
 comparable with a converged route, and run 60's database, whose 30-iteration
