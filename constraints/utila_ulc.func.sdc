@@ -29,6 +29,14 @@ if {[info exists ::sdc_free_scan_enable] && $::sdc_free_scan_enable} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# The partitions' timing views time scan_in like a data pin, so the flow leaves setup into scan_in
+# out wherever it reads the views. Read flat, as sign-off reads it, scan_in reaches only the scan
+# inputs of the partitions' first flip-flops, which the scan mux does not select with scan_en low,
+# and sign-off times those paths in shift mode at 10 ns.
+if {[llength [get_lib_cells -quiet */ulc_part]]} {
+    set_false_path -setup -to [get_pins u_part*/scan_in*]
+}
+
 # Port drive and load. Timing views are written with sdc_skip_driving_cell set, because the driver would
 # otherwise count into every arc of the view.
 if {![info exists ::sdc_skip_driving_cell] || !$::sdc_skip_driving_cell} {
@@ -67,9 +75,11 @@ set_output_delay {*}$fh_outside -max 1024 [get_ports {scan_out[8]}]
 set_output_delay {*}$fh_outside -min 0 [get_ports {scan_out[8]}]
 
 # Resets are asynchronous and reach only the first stage of their ulc_reset_sync in this mode. Their
-# input delay only anchors the port.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$fh_outside 0 [get_ports fh_rst_n]
+# input delay only anchors the port, at the clock's ideal edge. Taken from the mean arrival, the
+# launch would carry the tree's latency (828.3 ps in run 63) while the bound below ignores it at
+# the capture end, which leaves the wire from the pin 172 ps of the period.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fh_clk [get_ports fh_rst_n]
 # Bound each reset to one core period, as for any asynchronous input
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n fh_rst_n}]
 # No hold check on an asynchronous reset

@@ -54,9 +54,9 @@ set_output_delay {*}$fh_outside -max 1280 $fronthaul_outputs
 set_output_delay {*}$fh_outside -min 0 $fronthaul_outputs
 
 # Resets reach every register of their domain through the bypass in this mode. Their input delay only
-# anchors the port.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$fh_outside 0 [get_ports fh_rst_n]
+# anchors the port, at the clock's ideal edge, as in functional mode.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fh_clk [get_ports fh_rst_n]
 # Bound each reset to one shift period, as for any asynchronous input
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n fh_rst_n}]
 # No hold check on an asynchronous reset

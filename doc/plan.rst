@@ -404,7 +404,15 @@ register unit is left free, because it holds the OR gates that combine the
 partitions' read data along the channel. Each flip-flop of a channel stage
 stands under the partition pin that it drives, in the half of the channel
 next to that partition, so that the stage's outputs take no east-west track.
-The packet store is laid out as its shift chain runs: stage 0, which drives
+Each south stage flip-flop stands under the channel flip-flop that it feeds,
+and one cell beside it drives the sample wire straight up M7. That wire gets
+no repeater, because a repeater over a partition can only be legalized into
+the channel, the east strip or the west margin, from where the wire runs back
+along the channel. Before the units are moved, the buffers that timing-driven
+global placement kept outside the strip, and all of ``scan_en``'s tree, are
+taken off, and ``scan_en`` gets one buffer for each margin, channel and band
+of the strip, so that no buffer tree joins cells of two regions through the
+channel. The packet store is laid out as its shift chain runs: stage 0, which drives
 the anchor bus, at the channel's mouth, and each later stage 2.7 µm further
 south, down to the last stage at the strip's south end beside the packet
 decoder, so that the chain crosses each height of the strip about once.

@@ -666,9 +666,10 @@ if {[llength $control_buffers]} {
 
 # Repair with repeaters at most 120 um apart. The sample valid reaches the gates of all four south
 # stages from one pin, and its wires of 200 um and more took 106 and 142 ps a stage (run 31). The
-# sample wires from the south stages to the channel stages are left out. Each runs about 190 um
-# straight up M7, and the repeater in its middle was legalized into the channel beside its
-# flip-flop, where column 3's 256 repeaters took the tracks of the buses to the east strip (run 41).
+# sample wires from the south stages to the channel stages are left out here and in the timing
+# repair that follows. Each runs about 190 um straight up M7, and the repeater in its middle was
+# legalized into the channel beside its flip-flop, where column 3's 256 repeaters took the tracks of
+# the buses to the east strip (run 41).
 set sample_wires {}
 foreach inst [$block getInsts] {
     if {[regexp {^g_column\\?\[\d\\?\]\.u_smp_channel/out_data} [$inst getName]]} {
@@ -678,7 +679,6 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sample_wires] sample wires left out of repair"
 set_dont_touch $sample_wires
 repair_design -max_wire_length 120
-unset_dont_touch $sample_wires
 
 # Repair setup to the clock tree margin in mission mode, as at placement
 set_case_analysis 0 [get_ports scan_en]

@@ -21,14 +21,23 @@ set_dont_use $platform_dont_use
 
 # Repair slew, capacitance and fanout. The SDC holds test_mode constant and repair skips a constant
 # net, so the case analysis is lifted meanwhile, because that net runs from the west edge to both
-# reset synchronizers.
+# reset synchronizers. The top holds scan_en low as well, from its unit places on. The top's long
+# wires get repeaters at most 120 um apart, as the partitions' views have no slew limit at their
+# pins: the anchor bus reached them at 3.3 ns (run 64).
 proc repair_electrical {} {
     set held [get_ports -quiet test_mode]
+    if {$::level eq "utila_ulc"} {
+        lappend held [get_ports scan_en]
+    }
     if {[llength $held]} {
         unset_case_analysis $held
     }
     estimate_parasitics -placement
-    repair_design
+    if {$::level eq "utila_ulc"} {
+        repair_design -max_wire_length 120
+    } else {
+        repair_design
+    }
     if {[llength $held]} {
         set_case_analysis 0 $held
     }
@@ -71,6 +80,11 @@ set chains [switch $level {
     utila_ulc { scan_stitch_top $block }
 }]
 scan_write_chains $block $level $chains [file join $::env(LEVEL_DIR) scan_chains.txt]
+
+# Keep repair off the top's sample wires from here on. The clock tree stage keeps them as well.
+if {$level eq "utila_ulc"} {
+    set_dont_touch $sample_wires
+}
 
 # Repair, then setup to the placement margin
 repair_electrical

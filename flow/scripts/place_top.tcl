@@ -1,5 +1,52 @@
 # Top unit places
 
+# Take off the buffers that timing-driven global placement kept outside the east strip, and all of
+# scan_en's tree. They stand where the placer had put the cells that this script moves next, and
+# repair buffers the moved nets again. Kept, 63 of them joined packet store stages in the strip from
+# the channel under column 3, and scan_en's tree mixed the store's flip-flops with those of the
+# partial-sum chain (run 63). Those in the strip stay, because repair built the fronthaul units'
+# wide enables as chains 25 buffers deep along the strip in their place (run 64). They are taken
+# off in the database, because remove_buffers with no instance strips the port buffers as well.
+set strip_edge [[[$block findInst u_part3] getBBox] xMax]
+set scan_tree [dict create]
+set scan_input [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set nets [list [[$scan_input findITerm Y] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            dict set scan_tree [$inst getName] 1
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+set removed 0
+foreach inst [$block getInsts] {
+    if {![regexp {(^|/)place\d+$} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[lindex [$inst getLocation] 0] > $strip_edge && ![dict exists $scan_tree [$inst getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]] || [$output isDoNotTouch] || [$input isDoNotTouch]} {
+        continue
+    }
+    foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+}
+puts "place: $removed buffers of global placement taken off"
+
 # Move each sample stage into the band of its column: the south stage into the south margin and the
 # channel stage into the center channel, each under the column that it serves. Left free, the placer
 # put most of column 3's channel register in the south margin, so that its outputs climbed the
@@ -110,6 +157,7 @@ puts "place: $placed channel stage flip-flops set under their partition pins"
 # margin. Placed freely, a fifth of column 3's sample wires jogged east-west in the channel on their
 # way up, where the channel is already full with the buses to the east strip.
 set aligned 0
+set sample_wires {}
 for {set column 0} {$column < 4} {incr column} {
     set south [[$block findInst u_part$column] getBBox]
     set prefix "g_column\\\[$column\\\].u_smp_south/"
@@ -117,16 +165,17 @@ for {set column 0} {$column < 4} {incr column} {
         if {[string first $prefix [$inst getName]] != 0 || ![[$inst getMaster] isSequential]} {
             continue
         }
-        # Follow the output through inverters and buffers
+        # Follow the output through inverters and buffers, noting the cells on the way to the target
         set targets {}
+        set between {}
         set nets {}
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet]
+                lappend nets [list [$iterm getNet] {}]
             }
         }
         while {[llength $nets]} {
-            set net [lindex $nets 0]
+            lassign [lindex $nets 0] net path
             set nets [lrange $nets 1 end]
             foreach load [$net getITerms] {
                 set cell [$load getInst]
@@ -134,8 +183,9 @@ for {set column 0} {$column < 4} {incr column} {
                     continue
                 } elseif {[dict exists $channel_x [$cell getName]]} {
                     lappend targets [$cell getName]
+                    set between $path
                 } elseif {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && [[$cell findITerm Y] getNet] ne "NULL"} {
-                    lappend nets [[$cell findITerm Y] getNet]
+                    lappend nets [list [[$cell findITerm Y] getNet] [concat $path [list $cell]]]
                 }
             }
         }
@@ -143,12 +193,35 @@ for {set column 0} {$column < 4} {incr column} {
             continue
         }
         set box [$inst getBBox]
-        $inst setLocation [dict get $channel_x [lindex $targets 0]] \
-            [expr {[$south yMin] - $halo - ([$box yMax] - [$box yMin])}]
+        set x [dict get $channel_x [lindex $targets 0]]
+        set y [expr {[$south yMin] - $halo - ([$box yMax] - [$box yMin])}]
+        $inst setLocation $x $y
         incr aligned
+
+        # Set the cells between the flip-flop and the wire up beside it, and let the last of them drive
+        # the wire alone. The wire is about 190 um of straight M7, and a repeater for it has no row
+        # nearer than the channel, the east strip or the west margin. Repaired freely, column 3's
+        # repeaters went into the strip and its wires came back west along the channel, where they
+        # took 154 of its tracks at x = 680 um (run 63).
+        if {![llength $between]} {
+            continue
+        }
+        set next_x [expr {$x + [$box xMax] - [$box xMin]}]
+        foreach cell $between {
+            $cell setLocation $next_x $y
+            set cell_box [$cell getBBox]
+            set next_x [expr {$next_x + [$cell_box xMax] - [$cell_box xMin]}]
+        }
+        set driver [lindex $between end]
+        if {[regexp {^(INV|BUF)x([0-9])_} [[$driver getMaster] getName] -> kind drive] && $drive < 4} {
+            $driver swapMaster [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_L]
+        }
+        lappend sample_wires [get_nets [[[$driver findITerm Y] getNet] getName]]
     }
 }
 puts "place: $aligned south stage flip-flops set under their channel flip-flops"
+
+puts "place: [llength $sample_wires] sample wires driven by one cell each"
 
 # Bring the east strip's units into the strip. Left free, the placer put a fifth of the packet store
 # (1,236 um2) in the center channel and the south margin under column 3, where its wires took the
@@ -248,6 +321,57 @@ foreach entry [lsort -integer -index 0 $others] {
 }
 puts "place: $count other east strip cells spread over the strip's height"
 
+# Give scan_en one buffer for each region of the top: the south margin, the channel and the north
+# margin of each column, the west margin and eight bands of the east strip. Repair then builds each
+# region's tree from its own buffer. Left to repair whole, its clusters mixed flip-flops of the
+# packet store with those of the partial-sum chain, and 50 of scan_en's nets ran 200 um along the
+# channel under column 3 (run 63). With the strip as one region, repair chained its 14,515 enable
+# pins through 25 buffers along the strip (run 64).
+set scan_net [[$scan_input findITerm Y] getNet]
+set channel_bottom [[[$block findInst u_part0] getBBox] yMax]
+set channel_top [[[$block findInst u_part4] getBBox] yMin]
+set west_edge [[[$block findInst u_part0] getBBox] xMin]
+set regions [dict create]
+foreach iterm [$scan_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    } else {
+        set box [$inst getBBox]
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+        set y [expr {($channel_bottom + $channel_top) / 2}]
+    }
+    set column [expr {min(3, max(0, int(($x - $west_edge) / double($strip_west - $west_edge) * 4)))}]
+    if {$x >= $strip_west} {
+        set region strip[expr {min(7, max(0, int(($y - $strip_bottom) * 8.0 / ($strip_top - $strip_bottom))))}]
+    } elseif {$x < $west_edge} {
+        set region west
+    } elseif {$y < $channel_bottom} {
+        set region south$column
+    } elseif {$y <= $channel_top} {
+        set region channel$column
+    } else {
+        set region north$column
+    }
+    dict lappend regions $region [list $iterm $x $y]
+}
+set scan_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+dict for {region loads} $regions {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    set pins [lmap load $loads { set iterm [lindex $load 0]; get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell $scan_buffer -net [get_nets [$scan_net getName]] -load_pins $pins \
+        -location [list $x $y] -buffer_name scan_en_$region -net_name scan_en_$region
+    puts [format "place: scan_en buffer for %s at (%.1f %.1f) um, %d loads" $region $x $y [llength $loads]]
+}
 
 # Hold scan_en low for the setup repair that follows, as sign-off times setup in mission mode. With it
 # free, the flow's one-period bound on scan_en at the packet store's enable pins made 12,036 of the
