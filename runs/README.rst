@@ -83,6 +83,12 @@ Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Ho
 63   ``utila_ulc``, mission-mode repair    placement     −2.4       −2.4      —         —         —        mission mode
 63   ``utila_ulc``, mission-mode repair    clock tree    −118.6     −6,169    +5.0      —         —        mission mode, 4,685 hold buffers
 63   ``utila_ulc``, mission-mode repair    global route  —          —         —         6,151     —        stopped, probe of 3 iterations
+64   ``utila_ulc``, channel repairs        placement     −132.5     −104,236  —         —         —        mission mode, 46,257 cells
+64   ``utila_ulc``, channel repairs        clock tree    −83.3      −35,672   −0.2      —         —        mission mode, 4,475 hold buffers
+64   ``utila_ulc``, channel repairs        global route  −172.5     —         −34.9     0         —        stopped at the gate, FLW-0411
+65   ``utila_ulc``, strip buffers kept     placement     +68.4      0         —         —         —        mission mode
+65   ``utila_ulc``, strip buffers kept     clock tree    +19.2      0         +0.4      —         —        mission mode, 4,846 hold buffers
+65   ``utila_ulc``, strip buffers kept     global route  −82.0      —         −50.8     0         —        stopped at the gate, FLW-0411
 ===  ====================================  ============  =========  ========  ========  ========  =======  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
@@ -192,6 +198,18 @@ places and clocks the top again with setup repaired in mission mode (commit
 took the rule off two clock nets and was stopped in its third round. The
 top's route record describes both.
 
+Runs 64 and 65 place, clock and route the top from run 63's power grid
+database with the placement, clock tree and SDC changes for the channel under
+column 3: run 64 on eight threads for placement and the clock tree and six for
+the route stage, run 65 on six for placement and eight after it. Their slack
+figures are in mission mode: at the clock tree from a session of its own on
+the stage's database, and at global route the route stage's gate after
+repair. Hold is at FF, after repair at the clock tree and before any at global
+route. Run 64's global routing converged without overflow, and its route
+stage stopped at the gate. Run 65 keeps global placement's buffers in the east
+strip, whose removal had left run 64's enables as long chains. Its global routing converged without overflow as well, and its route stage
+stopped at the gate at −82.0 ps.
+
 The records of the runs are in this folder:
 
 * ``synthesis.rst``: runs 1, 2, 5 and 6, and the choice of ``LANES``.
@@ -209,7 +227,9 @@ The records of the runs are in this folder:
   that the tree builder skipped, and run 28 with its trials.
 * ``utila_ulc_route.rst``: the cause of the top's congestion, run 17 and the
   global route probes of run 28, runs 39 to 53 with the first detailed route
-  and whole sign-off run of the top (run 50), and the layout pictures
+  and whole sign-off run of the top (run 50), runs 60 to 63 on the fitted RC
+  table, runs 64 and 65, which clear the channel under column 3, and the
+  layout pictures
   ``utila_ulc_route.png`` (after the clock tree) and ``utila_ulc_final.png``
   (the final GDS of run 50).
 * ``ulc_part_handoff.rst``: hand-off run 1, the partition's hand-off views

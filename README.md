@@ -4,7 +4,7 @@ Utila-ULC is the uplink beam combiner of a 32T32R massive-MIMO radio unit. It co
 
 ![Top level, final GDS of run 50](runs/utila_ulc_final.png)
 
-The design is not signed off. The partition is signed off on its own: run 62, a clean rebuild from synthesis on eight threads with the clock tree whose gates drive their registers without a tree (196.7 ps insertion, 41.6 ps skew at the clock tree stage) and its own fitted per-layer RC, passes every check of its whole `signoff` run, the lock included, and its hand-off views read back with the same slack. The top is not routed with the current scripts. Built on its fitted RC table and on the partition's new views, its repair now runs in mission mode, and after the clock tree it misses mission setup by 118.6 ps (run 63). Its global routing does not converge: the channel under column 3 runs full at x = 650 to 700 um, and the router sends east-west pieces over the partitions, where the top has no horizontal layer. The latest routed top is run 50, built with the scripts of commit 886e2c7, whose detailed routing left 10,314 violations and whose sign-off fails on routing, DRC, LVS, slack, clocks, electrical, IR and mutants. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit ed10dad, with one later change to the packet store for the top's cell count. The documents are in `doc/`: the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`), the integration notes (`integration.rst`), with the hand-off views, and the flow guide (`flow.rst`). The runs are recorded in `runs/`.
+The design is not signed off. The partition is signed off on its own: run 62, a clean rebuild from synthesis on eight threads with the clock tree whose gates drive their registers without a tree (196.7 ps insertion, 41.6 ps skew at the clock tree stage) and its own fitted per-layer RC, passes every check of its whole `signoff` run, the lock included, and its hand-off views read back with the same slack. The top is not routed with the current scripts. Its global routing now converges without overflow (run 64), after the placement script stopped filling the channel under column 3 with sample wire repeaters, stale buffers of global placement and a mixed `scan_en` tree. Its route stage then stops at the setup gate before detailed routing: mission setup is met after the clock tree (+19.2 ps, run 65), but at global route after repair the stage reads -82.0 ps, on the enables of the packet store's clock gate copies in the east strip. The latest routed top is run 50, built with the scripts of commit 886e2c7, whose detailed routing left 10,314 violations and whose sign-off fails on routing, DRC, LVS, slack, clocks, electrical, IR and mutants. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at commit ed10dad, with one later change to the packet store for the top's cell count. The documents are in `doc/`: the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`), the integration notes (`integration.rst`), with the hand-off views, and the flow guide (`flow.rst`). The runs are recorded in `runs/`.
 
 ## Targets
 
@@ -19,7 +19,7 @@ The design is not signed off. The partition is signed off on its own: run 62, a 
 | Top cells, synthesized | 14,000 planned; `size` allows 42,000 without buffers and ties | 35,182 cells (passes) | run 19 |
 | Die outline | 2:1, long side east-west | 817.02 x 408.51 um, channels 12.0 um (`flow/checks/floorplan_figures.tcl`) | run 50 |
 | SLVT cells | at most 35% | 2.2% in the partition (`flow/checks/vt_mix.tcl`), 1.5% in the routed top | runs 26 and 50 |
-| Clock insertion delay and skew | 595 ps and 100 ps through the hierarchy | partition alone 196.7 ps and 41.6 ps at the clock tree stage (budget 220 and 50, run 61), 160.4 to 228.1 ps in its routed SS view (run 62); top through the partitions' earlier views 628.2 ps and 107.2 ps at placement parasitics, partition clock pins at 356.0 to 359.4 ps (run 60); flat across both levels at SS 669.5 to 926.5 ps and 257.1 ps of skew (run 50, `flow/checks/flat_timing.sh`) | runs 50, 60 and 61 |
+| Clock insertion delay and skew | 595 ps and 100 ps through the hierarchy | partition alone 196.7 ps and 41.6 ps at the clock tree stage (budget 220 and 50, run 61), 160.4 to 228.1 ps in its routed SS view (run 62); top through the partitions' routed views 627.7 ps and 94.6 ps at placement parasitics after the clock tree, partition clock pins at 377.2 to 381.7 ps (run 65); flat across both levels at SS 669.5 to 926.5 ps and 257.1 ps of skew (run 50, `flow/checks/flat_timing.sh`) | runs 50, 61, 62 and 65 |
 | Static IR drop per rail | 1.0% partition, 2.0% top | 0.75% partition (run 62); top 2.47% (VDD) and 2.58% (VSS) at sign-off (run 50), 1.26% and 1.47% in the partitions estimated with the denser M8 on run 60's placement | runs 62 and 50, power run P4 |
 | Per-layer RC against OpenRCX | within 5% (median) | partition with its fitted table: C 0.982 to 1.037 per layer, 1.005 overall, R within 0.1% (passes, on a routed partition not used in the fit); top: table from run 50's recorded medians, not judged on a routed top | run 61, `flow/checks/rc_correlation.py` |
 | Stage margins | 80 ps placement, 50 ps clock tree, 30 ps global route, never above sign-off | partition: −5.8, −0.7 and +0.1 ps against +12.6 ps (passes); top: −59.3, −84.1 and −331.9 ps against −223.2 ps (fails) | runs 61 and 50, `flow/checks/stage_margins.py` |
