@@ -27,6 +27,8 @@ proc read_extracted {database name} {
     set spef [file join $::env(LEVEL_DIR) $name.spef]
     set channel [open $script w]
     puts $channel [list read_db $database]
+    puts $channel [list source [file join $::script_dir common_net_names.tcl]]
+    puts $channel {rename_cell_named_nets [ord::get_db_block]}
     puts $channel "define_process_corner -ext_model_index 0 X"
     puts $channel [list extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]]
     puts $channel [list write_spef $spef]
@@ -61,6 +63,12 @@ proc timing_figures {} {
     return $figures
 }
 
+# Give the nets that share a cell's name names of their own, here and in the extraction sessions, so
+# that every net's parasitics are read
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir common_net_names.tcl]
+puts "eco: renamed [rename_cell_named_nets $block] nets that share a cell's name"
+
 # Time the ports against the built tree on the routed wires, with scan_en free for repair
 read_extracted $::env(INPUT) eco_input
 set ::sdc_free_scan_enable 1
@@ -70,7 +78,6 @@ set_propagated_clock [all_clocks]
 set timing_before [timing_figures]
 
 # Repair the level
-set script_dir [file dirname [file normalize [info script]]]
 if {![dict exists {utila_ulc eco_top.tcl} $level]} {
     utl::error FLW 701 "$level has no timing repair on its routed database"
 }

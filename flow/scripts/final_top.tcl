@@ -19,17 +19,9 @@ foreach net [$block getNets] {
     $net rename ${plain}inner
 }
 
-# Rename the nets that share a cell's name, such as those of the clock tree's pad buffers. Verilator
-# refuses such a netlist, and a SPEF reader takes the net's nodes for the cell's pins.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-puts "final: renamed $renamed nets that share a cell's name"
+# Rename the nets that share a cell's name
+source [file join [file dirname [file normalize [info script]]] common_net_names.tcl]
+puts "final: renamed [rename_cell_named_nets $block] nets that share a cell's name"
 
 # Stream the partitions from their own GDS
 lappend platform_gds [file join $::env(BUILD_DIR) ulc_part final.gds]

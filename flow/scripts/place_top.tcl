@@ -372,7 +372,7 @@ proc region_buffers {net name} {
         set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
         set pins [lmap load $loads { set iterm [lindex $load 0]; get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
         insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
-            -location [list $x $y] -buffer_name ${name}_$region -net_name ${name}_$region
+            -location [list $x $y] -buffer_name ${name}_$region -net_name ${name}_${region}_net
         puts [format "place: %s buffer for %s at (%.1f %.1f) um, %d loads" $name $region $x $y [llength $loads]]
     }
 }

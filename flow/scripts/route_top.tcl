@@ -97,11 +97,12 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M6-$::env(MAX_ROU
 
 # Route in detail. Run 50 was held to six iterations (0 to 5) over global routes with overflow, and
 # fell from 65,371 violations to 10,314, all in the channel under column 3 and the east strip, at about
-# ten minutes an iteration on twelve threads. With global routing now free of overflow the router is
-# given up to 20 iterations to reach zero, and the database is kept with whatever is left, which the
-# ECO stage takes on and sign-off reports.
+# ten minutes an iteration on twelve threads. With global routing free of overflow, 20 iterations
+# left 155 violations in run 69, halving at each of the last three (561, 304, 155) at three to five
+# minutes each. The router is now given its full 64 iterations and stops by itself at zero. The
+# database is kept with whatever is left, which the ECO stage takes on and sign-off reports.
 set drc_report [file join $reports route_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 19 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 63 -verbose 1
 set violations [regexp -all -line {^violation type:} [exec cat $drc_report]]
 puts "route: $violations violations left after detailed routing"
 
