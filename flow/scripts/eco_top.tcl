@@ -127,17 +127,16 @@ foreach net [$block getNets] {
 puts "eco: [llength $rerouted] nets to route again"
 
 # Route them in detail. The first three iterations route only the nets without wires and leave the
-# others alone. The iterations after them reroute every net beside a violation, which would reach
-# into older violations, so on a database with violations routing stops after the third. On a clean
-# one it goes on until no violation is left, at most ten iterations: on the routed partition, 94
-# rerouted nets still had one violation after the third. The router can stop with DRT-1231 on a pin
-# of a net that was not touched and has no access point in its tile. Such a net's wire is taken off
-# as well and the routing run again, at most five times.
+# others alone. The iterations after them reroute every net beside a violation, the route stage's own
+# included, and routing goes on until none is left, at most the router's 64 iterations: on the
+# routed partition, 94 rerouted nets still had one violation after the third, and the route stage of
+# run 69 left 155 violations that the router was still halving at its last iteration. The router can
+# stop with DRT-1231 on a pin of a net that was not touched and has no access point in its tile. Such
+# a net's wire is taken off as well and the routing run again, at most five times.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M6-$::env(MAX_ROUTING_LAYER)
 set drc_report [file join $::env(LEVEL_DIR) reports eco_drc.rpt]
 for {set attempt 1} {1} {incr attempt} {
-    set last_iteration [expr {$violations_before ? 2 : 9}]
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $last_iteration -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 63 -verbose 1} message]} {
         break
     }
     if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
