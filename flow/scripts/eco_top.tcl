@@ -132,17 +132,22 @@ puts "eco: [llength $rerouted] nets to route again"
 # routed partition, 94 rerouted nets still had one violation after the third, and the route stage of
 # run 69 left 155 violations that the router was still halving at its last iteration. The router can
 # stop with DRT-1231 on a pin of a net that was not touched and has no access point in its tile. Such
-# a net's wire is taken off as well and the routing run again, at most five times.
+# a net's wire is taken off as well and the routing run again, at most eight times. The error's
+# result names only the code, so the pin is read from the router's own lines, which tee keeps.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M6-$::env(MAX_ROUTING_LAYER)
 set drc_report [file join $::env(LEVEL_DIR) reports eco_drc.rpt]
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 63 -verbose 1} message]} {
+    set route_log [file join $::env(LEVEL_DIR) logs eco_route_$attempt.log]
+    if {![catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 63 -verbose 1}} message]} {
         break
     }
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    if {$attempt >= 8 || ![regexp {Pin (\S+) does not have access point} [exec cat $route_log] -> pin_name]} {
         utl::error FLW 716 "detailed routing of the repair failed: $message"
     }
     set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
         utl::error FLW 717 "detailed routing stopped at $pin_name, whose net has no wire to take off: $message"
     }
