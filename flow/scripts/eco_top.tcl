@@ -126,35 +126,78 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $rerouted] nets to route again"
 
-# Route them in detail. The first three iterations route only the nets without wires and leave the
-# others alone. The iterations after them reroute every net beside a violation, the route stage's own
-# included, and routing goes on until none is left, at most the router's 64 iterations: on the
-# routed partition, 94 rerouted nets still had one violation after the third, and the route stage of
-# run 69 left 155 violations that the router was still halving at its last iteration. The router can
-# stop with DRT-1231 on a pin of a net that was not touched and has no access point in its tile. Such
-# a net's wire is taken off as well and the routing run again, at most eight times. The error's
-# result names only the code, so the pin is read from the router's own lines, which tee keeps.
+# Route them in detail, in rounds. The router keeps the wires of nets that it was not given as they
+# are, so a new cell placed under such a wire, or a new route pressed against one, leaves a violation
+# that no iteration clears: on run 69's routed top, 4,823 rerouted nets left 16,564 violations after
+# the first iteration, 6,699 after the fifth and 6,609 after the tenth, 1,444 of them shorts on M2,
+# with the last three iterations clearing none. Each round
+# therefore routes for five iterations and then takes the wires off every net that the router's
+# report names, so that the next round routes them again from their global routes. It ends when no
+# violation is left, when a round clears none, or after six rounds. The route stage's own violations
+# are taken on in the same way.
+#
+# The router can also stop with DRT-1231 on a pin of a net that was not touched and has no access
+# point in its tile. Such a net's wire is taken off as well and the round run again, at most eight
+# times in all. The error's result names only the code, so the pin is read from the router's own
+# lines, which tee keeps.
+proc find_net_or_pin {kind name} {
+    global block
+    set found [$block find$kind $name]
+    if {$found eq "NULL"} {
+        set found [$block find$kind [string map {\\ {}} $name]]
+    }
+    return $found
+}
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M6-$::env(MAX_ROUTING_LAYER)
 set drc_report [file join $::env(LEVEL_DIR) reports eco_drc.rpt]
-for {set attempt 1} {1} {incr attempt} {
-    set route_log [file join $::env(LEVEL_DIR) logs eco_route_$attempt.log]
-    if {![catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 63 -verbose 1}} message]} {
+set stops 0
+set violations_last -1
+for {set round 1} {1} {incr round} {
+    set route_log [file join $::env(LEVEL_DIR) logs eco_route_$round.log]
+    if {[catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 4 -verbose 1}} message]} {
+        incr stops
+        if {$stops >= 8 || ![regexp {Pin (\S+) does not have access point} [exec cat $route_log] -> pin_name]} {
+            utl::error FLW 716 "detailed routing of the repair failed: $message"
+        }
+        set iterm [find_net_or_pin ITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            utl::error FLW 717 "detailed routing stopped at $pin_name, whose net has no wire to take off: $message"
+        }
+        set net [$iterm getNet]
+        puts "eco: routing stopped at $pin_name without access point, so [$net getName] is routed again"
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $net
+        incr round -1
+        continue
+    }
+    set report_text [exec cat $drc_report]
+    set violations [regexp -all -line {^violation type:} $report_text]
+    puts "eco: round $round left $violations router violations"
+    if {$violations == 0 || $round >= 6 || ($violations_last >= 0 && $violations >= $violations_last)} {
         break
     }
-    if {$attempt >= 8 || ![regexp {Pin (\S+) does not have access point} [exec cat $route_log] -> pin_name]} {
-        utl::error FLW 716 "detailed routing of the repair failed: $message"
+    set violations_last $violations
+    set named [dict create]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $report_text] {
+        dict set named $name 1
     }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    set taken 0
+    foreach name [dict keys $named] {
+        set net [find_net_or_pin Net $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {![llength [$net getGuides]]} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $net
+        incr taken
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-        utl::error FLW 717 "detailed routing stopped at $pin_name, whose net has no wire to take off: $message"
+    puts "eco: the wires of $taken nets that the violations name are taken off for round [expr {$round + 1}]"
+    if {$taken == 0} {
+        break
     }
-    set net [$iterm getNet]
-    puts "eco: routing stopped at $pin_name without access point, so [$net getName] is routed again"
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted $net
 }
 set violations_after [regexp -all -line {^violation type:} [exec cat $drc_report]]
 puts "eco: $violations_after router violations after the repair, $violations_before before"
