@@ -154,7 +154,7 @@ set stops 0
 set violations_last -1
 for {set round 1} {1} {incr round} {
     set route_log [file join $::env(LEVEL_DIR) logs eco_route_$round.log]
-    if {[catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 4 -verbose 1}} message]} {
+    if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 4 -verbose 1]} message]} {
         incr stops
         if {$stops >= 8 || ![regexp {Pin (\S+) does not have access point} [exec cat $route_log] -> pin_name]} {
             utl::error FLW 716 "detailed routing of the repair failed: $message"
