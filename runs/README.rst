@@ -95,6 +95,11 @@ Run  Level and RTL                         Stage         WNS (ps)   TNS (ps)  Ho
 68   ``utila_ulc``, reset by region        global route  −8.3       —         −43.2     0         118      20 iterations
 69   ``utila_ulc``, anchor driver SDFHx4   placement     +74.9      0         —         —         —        flow's figure
 69   ``utila_ulc``, anchor driver SDFHx4   global route  −6.2       —         −43.5     0         155      20 iterations
+70   ``utila_ulc``, ECO on run 69          routed        −132.6     −3,587    −42.0     —         155      extracted, before repair
+70   ``utila_ulc``, ECO on run 69          ECO repair    −58.8      −1,420    +5.0      —         6,699    2,204 cells added, one round
+71   ``ulc_part``, fitted top table        sign-off      +12.6      0         +5.1      0         0        same figures as run 62
+71   ``utila_ulc``, fitted top table       placement     +83.2      0         —         —         —        flow's figure
+71   ``utila_ulc``, fitted top table       global route  +29.3      —         −18.1     0         —        4,130 hold buffers at the tree
 ===  ====================================  ============  =========  ========  ========  ========  =======  ============================
 
 Synthesis slack is given as the flow's synthesis report gives it: run 1 raw,
@@ -226,7 +231,14 @@ run 63's power grid database), and the anchor bus registers sized to
 in mission mode after repair, and their hold the route stage's report at FF
 before any hold repair. Both went on into
 detailed routing, which left 118 (run 68) and 155 (run 69) violations after
-20 iterations; neither has run the ECO stage, the final stage or sign-off.
+20 iterations; neither has run the final stage or sign-off.
+
+Run 70 takes run 69's routed database into the ECO stage: its first rows are
+setup in mission mode at SS and hold at FF on the extracted wires before
+repair, its second after repair with the repair's own estimate on the nets it
+changed, and the router's violations after the first of its routing rounds.
+Run 71 is a clean ``make signoff THREADS=8`` build with the top's RC table
+fitted on run 69's routed top; its top rows are the flow's figures.
 
 The records of the runs are in this folder:
 
@@ -247,7 +259,8 @@ The records of the runs are in this folder:
   global route probes of run 28, runs 39 to 53 with the first detailed route
   and whole sign-off run of the top (run 50), runs 60 to 63 on the fitted RC
   table, runs 64 and 65, which clear the channel under column 3, runs 66 to
-  69, which take the top to detailed routing, and the
+  69, which take the top to detailed routing, run 70, the ECO stage on
+  run 69's routed top, run 71, a clean build on the fitted top table, and the
   layout pictures
   ``utila_ulc_route.png`` (after the clock tree) and ``utila_ulc_final.png``
   (the final GDS of run 50).
